@@ -13,10 +13,12 @@ Port               Dir    Width  Function
 ``rst_n``          in     1      asynchronous reset, active low
 ``ing_valid``      in     1      ingress beat valid
 ``ing_ready``      out    1      ingress beat accepted when high with ``ing_valid``
+``ing_first``      in     1      first beat (header) of a packet
 ``ing_last``       in     1      last beat of a packet
 ``ing_data``       in     128    ingress beat
 ``egr_valid``      out    1      egress beat valid
 ``egr_ready``      in     1      egress beat taken when high with ``egr_valid``
+``egr_first``      out    1      first beat of an egress packet
 ``egr_last``       out    1      last beat of an egress packet
 ``egr_data``       out    64     egress beat
 ``scan_clk``       in     1      scan shift clock, 400 MHz
@@ -24,6 +26,7 @@ Port               Dir    Width  Function
 ``scan_en``        in     1      scan shift enable
 ``scan_in``        in     16     chain inputs
 ``scan_out``       out    16     chain outputs
+``scan_phase``     out    2      shift phase, the group that the next ``scan_clk`` edge shifts
 =================  =====  =====  ==========================================================
 
 A beat is transferred on a rising edge of ``clk`` at which both valid and ready are high. ``ing_ready`` and every egress output come straight from registers. Valid must not wait for ready on either stream, and the data of a valid beat must stay stable until it is taken.
@@ -31,7 +34,7 @@ A beat is transferred on a rising edge of ``clk`` at which both valid and ready 
 Ingress packets
 ---------------
 
-Every packet starts with a header beat. Its common fields are:
+Every packet starts with a header beat, which motion estimation marks with ``ing_first``, and ends with the beat that carries ``ing_last``. A header-only packet has both on one beat. The header's common fields are:
 
 ===========  ======  ==============================================================
 Bits         Field   Value
@@ -128,7 +131,7 @@ Bits        Field        Meaning
 [41:26]     ``mv2y``
 ==========  ===========  ==========================================================
 
-Payload beat k carries rows 2k (bits [63:0]) and 2k + 1 (bits [127:64]) of the source block, pixel n of a row in bits [8n+7:8n] of its half. The fourth payload beat must carry ``ing_last``. A SOURCE packet whose ``ing_last`` comes early is dropped without a record. One whose fourth payload beat lacks ``ing_last`` is dropped, and its beats up to ``ing_last`` are discarded.
+Payload beat k carries rows 2k (bits [63:0]) and 2k + 1 (bits [127:64]) of the source block, pixel n of a row in bits [8n+7:8n] of its half. The fourth payload beat must carry ``ing_last``. A SOURCE packet whose ``ing_last`` comes early, or that is cut by a header beat, is dropped without a record. One whose fourth payload beat lacks ``ing_last`` is dropped, and its later beats are discarded up to the next header beat.
 
 The fourth payload beat is accepted only when the lanes start the block in the next cycle and the egress queue has room for its record and for every record still in flight. ``ing_ready`` stays low for that beat until both hold. The acceptance of the fourth payload beat starts the block's latency count.
 
@@ -157,12 +160,12 @@ Bits        Field             Meaning
 
 The global-motion candidate is flagged when ``outside0`` is set, and the skip candidate when ``outside1`` or ``outside2`` is set. The decision is global motion when that candidate is not flagged and either the skip candidate is flagged or ``satd_global`` is at most ``satd_skip``. Otherwise it is skip when the skip candidate is not flagged, and none when both are flagged.
 
-Records leave in the order of their SOURCE packets.
+Records leave in the order of their SOURCE packets. Every egress beat that starts a packet carries ``egr_first``, so a record has ``egr_first`` and ``egr_last`` both high.
 
 Parameter packet
 ~~~~~~~~~~~~~~~~
 
-Four beats, sent once at the end of each fit, with ``egr_last`` on the fourth.
+Four beats, sent once at the end of each fit, with ``egr_first`` on the first and ``egr_last`` on the fourth.
 
 =====  ==========  ==================  =========================================================
 Beat   Bits        Field               Meaning
@@ -195,6 +198,7 @@ Packets take effect in stream order, with these consequences:
 - A block uses the frame size of the CONFIG ahead of it, and the model of the last FIT ahead of it in the same frame, or the identity if there is none.
 - A fit reads the vectors written by VECTORS packets ahead of its FIT. Two writes to one vector in one packet or in two packets leave the later one.
 - A parameter packet and a record that are ready in the same cycle leave in the order of their commands in the stream. The beats of one egress packet are never interleaved with another packet.
+- Records and parameter packets wait in separate storage. The record queue holds four records, and the fourth payload beat of a SOURCE packet reserves an entry in it. A finished fit's parameter packet waits in a four-beat buffer of its own and takes no record entry, so a parameter packet sent while ``egr_ready`` is low can never take the place promised to a block in flight.
 
 Throughput and latency
 ----------------------
@@ -204,18 +208,19 @@ With the two lanes of this build a block is started every 192 cycles in sustaine
 Errors
 ------
 
-The parser drops a packet in these cases, and every beat of a dropped packet, from its header to its ``ing_last``, adds one to the ``discarded`` count:
+The parser takes a header only from a beat with ``ing_first`` high, so payload beats are never decoded as headers. Every beat that it accepts and drops adds one to the ``discarded`` count. It drops a packet in these cases:
 
 - a header with a wrong sync word, a wrong check or an unknown type;
 - a VECTORS, FILL or SOURCE header that carries ``ing_last`` itself;
 - a FILL for window 3;
-- a SOURCE packet whose ``ing_last`` comes before the fourth payload beat, or whose fourth payload beat lacks it.
+- a SOURCE packet whose ``ing_last`` comes before the fourth payload beat, or whose fourth payload beat lacks it;
+- a SOURCE packet cut by a header beat before its fourth payload beat.
 
-A dropped packet that has not reached its ``ing_last`` leaves the parser in discard, in which every beat up to and including the next beat with ``ing_last`` is accepted, dropped and counted. The first beat after a beat with ``ing_last`` is taken as a header, so payload beats are never decoded as headers. A header-only packet (CONFIG, WINDOW, FIT) whose header lacks ``ing_last`` is executed, and only its further beats up to ``ing_last`` are counted. A WINDOW for window 3 is ignored and not counted.
+After a dropped packet, and wherever a header is expected, beats without ``ing_first`` are accepted, dropped and counted until the next beat with ``ing_first``. A header beat that arrives inside a packet, before its ``ing_last``, ends that packet and is taken as the next header. A VECTORS or FILL packet ended so keeps the beats that it has written, and a SOURCE packet ended so is dropped with its header and payload beats counted. A header-only packet (CONFIG, WINDOW, FIT) whose header lacks ``ing_last`` is executed, and only its further beats are counted. A WINDOW for window 3 is ignored and not counted.
 
 A parameter packet reports the count at the end of its fit. That count holds every beat discarded ahead of the FIT, and also those discarded behind it up to the first packet that waits for the fit (VECTORS, CONFIG, FIT or SOURCE), because the parser reaches them while the fit runs.
 
-The parser also starts in discard after reset. A reset in mid-packet therefore costs that packet only, and after a reset between packets motion estimation must send one beat with ``ing_last`` (any data), which is dropped and counted, before its first packet.
+After reset the parser expects a header. A reset between packets therefore loses nothing, and the first packet after it is executed. After a reset in mid-packet the rest of that packet is dropped and counted up to the next header beat, so the reset costs that packet only.
 
 Reset
 -----
@@ -238,9 +243,15 @@ logic behind the ports leaves reset                   operates from edge 6 (or 7
 ``ing_ready`` may rise                                after edge 6 (or 7)
 ====================================================  ==============================
 
-``rst_n`` must stay low for at least two cycles of ``clk``. A reset empties the egress queue, drops every block and packet in flight, resets the configuration to a zero frame size with the identity model, the declared regions to (0, 0), the record sequence and the discard count to zero, and puts the parser into discard. Window and vector memories keep their content but it must be written again before use, because a reset can interrupt a write. Only control registers are reset.
+``rst_n`` must stay low for at least two cycles of ``clk``. A reset empties the egress queue, drops every block and packet in flight, resets the configuration to a zero frame size with the identity model, the declared regions to (0, 0), the record sequence and the discard count to zero, and sets the parser to expect a header. Window and vector memories keep their content but it must be written again before use, because a reset can interrupt a write. Only control registers are reset.
+
+A reset can cut an egress packet. ``egr_valid`` then falls without a handshake and the rest of the packet is never sent. The first beat sent after the reset carries ``egr_first``, and mode decision must drop a packet that it has not seen end when a beat with ``egr_first`` arrives. This is the only case in which ``egr_valid`` falls before its beat is taken.
+
+A reset of ``clk``'s domain leaves the ``scan_clk`` domain alone. Its only state is the shift phase counter, which ``scan_en`` clears (see Test).
 
 Test
 ----
 
-In shift (``scan_mode`` and ``scan_en`` high) the block shifts its 16 chains on ``scan_clk``, one group of four chains on each quarter of a 10 ns cycle. In capture (``scan_mode`` high, ``scan_en`` low) it runs on ``clk`` with every clock gate open. A shift or capture session corrupts the functional state, so ``rst_n`` must be pulsed before functional traffic resumes. The chain order and the inversion of each chain are given in the chain file that the flow writes.
+In shift (``scan_mode`` and ``scan_en`` high) the block shifts its 16 chains on ``scan_clk``, one group of four chains on each quarter of a 10 ns cycle. Chains 4g to 4g + 3 belong to group g, which shifts on the rising edge of ``scan_clk`` at which ``scan_phase`` equals g. ``scan_phase`` comes from the two-bit phase counter, which advances by one on every rising edge of ``scan_clk`` in shift and is cleared asynchronously while ``scan_en`` is low, with or without ``scan_clk``. The first edge after ``scan_en`` rises therefore shifts group 0, and the edges after it groups 1, 2 and 3 in turn. ``scan_phase`` is timed to ``scan_clk`` with the scan port budget, and is zero in the functional and capture modes. The test controller must change ``scan_in`` of group g only after the edge that shifts it.
+
+In capture (``scan_mode`` high, ``scan_en`` low) the block runs on ``clk`` with every clock gate open. A shift or capture session corrupts the functional state, so ``rst_n`` must be pulsed before functional traffic resumes. The chain order and the inversion of each chain are given in the chain file that the flow writes.
