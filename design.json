@@ -3,6 +3,7 @@
   "files": [
     "rtl/kochab_pkg.sv",
     "rtl/gmd_block_setup.sv",
+    "rtl/gmd_clear_flop.sv",
     "rtl/gmd_clock_control.sv",
     "rtl/gmd_clock_gate.sv",
     "rtl/gmd_clock_mux.sv",

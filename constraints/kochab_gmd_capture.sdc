@@ -31,14 +31,14 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
 # ingress, west edge
-set ingress_inputs [get_ports {ing_valid ing_last ing_data[*]}]
+set ingress_inputs [get_ports {ing_valid ing_first ing_last ing_data[*]}]
 set_input_delay {*}$clk_arrival -max 270 $ingress_inputs
 set_input_delay {*}$clk_arrival -min 0 $ingress_inputs
 set_output_delay {*}$clk_arrival -max 270 [get_ports ing_ready]
 set_output_delay {*}$clk_arrival -min 0 [get_ports ing_ready]
 
 # egress, east edge
-set egress_outputs [get_ports {egr_valid egr_last egr_data[*]}]
+set egress_outputs [get_ports {egr_valid egr_first egr_last egr_data[*]}]
 set_output_delay {*}$clk_arrival -max 330 $egress_outputs
 set_output_delay {*}$clk_arrival -min 0 $egress_outputs
 set_input_delay {*}$clk_arrival -max 330 [get_ports egr_ready]
@@ -54,8 +54,12 @@ set_input_delay {*}$clk_arrival -max 270 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -max 270 [get_ports {scan_phase[*]}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_phase[*]}]
 
 # scan_in reaches only the scan inputs of the chain heads, which scan_en = 0 deselects
 set_false_path -from [get_ports {scan_in[*]}]
 # scan_out is sampled by the tester only in shift, so the last flop of each chain has no functional output path
 set_false_path -to [get_ports {scan_out[*]}]
+# scan_phase comes from the scan_clk phase counter, which scan_en = 0 holds cleared, and the tester reads it only in shift
+set_false_path -to [get_ports {scan_phase[*]}]

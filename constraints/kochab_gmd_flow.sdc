@@ -31,7 +31,7 @@ set clk_arrival [at_mean_arrival clk]
 set scan_arrival [at_mean_arrival scan_clk]
 
 # ingress, west edge
-set ingress_inputs [get_ports {ing_valid ing_last ing_data[*]}]
+set ingress_inputs [get_ports {ing_valid ing_first ing_last ing_data[*]}]
 set_input_delay {*}$clk_arrival -max 270 $ingress_inputs
 set_input_delay {*}$clk_arrival -min 0 $ingress_inputs
 set_input_delay {*}$scan_arrival -max 1000 -add_delay $ingress_inputs
@@ -42,7 +42,7 @@ set_output_delay {*}$scan_arrival -max 1000 -add_delay [get_ports ing_ready]
 set_output_delay {*}$scan_arrival -min 0 -add_delay [get_ports ing_ready]
 
 # egress, east edge
-set egress_outputs [get_ports {egr_valid egr_last egr_data[*]}]
+set egress_outputs [get_ports {egr_valid egr_first egr_last egr_data[*]}]
 set_output_delay {*}$clk_arrival -max 330 $egress_outputs
 set_output_delay {*}$clk_arrival -min 0 $egress_outputs
 set_output_delay {*}$scan_arrival -max 1000 -add_delay $egress_outputs
@@ -58,6 +58,8 @@ set_input_delay {*}$scan_arrival -max 1000 $test_inputs
 set_input_delay {*}$scan_arrival -min 0 $test_inputs
 set_output_delay {*}$scan_arrival -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_arrival -max 1000 [get_ports {scan_phase[*]}]
+set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_phase[*]}]
 
 # rst_n is asynchronous and enters through a two-flop synchronizer, so only its wire to the first stage is bounded.
 # the router's timer counts a path from an input without a delay as unconstrained, so rst_n gets a nominal one.

@@ -98,13 +98,16 @@ report_clock_skew
 # must lie within 5% of the period of it. The ingress column at the west edge hangs at the far end
 # of its group's tree, so port registers off the mean are taken off their leaves in clusters, and
 # each cluster gets a buffer of its own on the tree net whose arrival plus that buffer lands nearest
-# the mean. The functional clock alone is measured, with the scan_clk arc of the root mux cut.
+# the mean. The functional clock alone is measured, with the scan_clk and select arcs of the root
+# mux cut, because scan_en reaches the select as data and its arrival would count as the latest.
 proc pin_arrival {inst pin} {
   return [get_property [get_pins [string map {\\ {}} "[$inst getName]/$pin"]] arrival_max_rise]
 }
 
 set root_mux [get_cells u_clock_control.u_root_mux.u_cell]
 set_disable_timing -from B1 -to Y $root_mux
+set_disable_timing -from A2 -to Y $root_mux
+set_disable_timing -from B2 -to Y $root_mux
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set total 0.0
 set count 0
@@ -118,8 +121,8 @@ set mean [expr {$total / $count}]
 
 for {set pass 1} {$pass <= 2} {incr pass} {
   set port_registers {}
-  foreach pin [concat [get_fanout -from [get_ports {ing_valid ing_last ing_data[*] egr_ready}] -endpoints_only -flat] \
-               [get_fanin -to [get_ports {ing_ready egr_valid egr_last egr_data[*]}] -startpoints_only -flat]] {
+  foreach pin [concat [get_fanout -from [get_ports {ing_valid ing_first ing_last ing_data[*] egr_ready}] -endpoints_only -flat] \
+               [get_fanin -to [get_ports {ing_ready egr_valid egr_first egr_last egr_data[*]}] -startpoints_only -flat]] {
     set inst [$block findInst [get_property [get_property $pin instance] full_name]]
     if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]
         && abs([pin_arrival $inst CLK] - $mean) > $port_clock_window} {
@@ -184,6 +187,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "port register pass $pass: moved $moved, mean clock arrival [format %.1f $mean] ps, largest offset of those moved [format %.1f $spread] ps"
 }
 unset_disable_timing -from B1 -to Y $root_mux
+unset_disable_timing -from A2 -to Y $root_mux
+unset_disable_timing -from B2 -to Y $root_mux
 
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -6,9 +6,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# the reset synchronizer and the phase counter stay plain flops, because they run on clk ahead
+# the reset synchronizer and the phase counter are not scanned, because they run on clk ahead
 # of the root mux and on scan_clk, and never shift with a group
-set unscanned {u_reset_sync\.|u_clock_control\.phase}
+set unscanned {u_reset_sync\.|u_clock_control\.}
 
 set swapped 0
 set kept {}

@@ -30,7 +30,9 @@ foreach cell [lsort -unique [regexp -all -inline {ICGx\w+_ASAP7_75t_\w+} $text]]
 close $gates
 
 # build and shift
+# every flop starts from a random value, so the shift phase counter must clear itself
 exec verilator --binary --timing --timescale 1ps/1ps -j $threads -Wno-fatal -Wno-lint -Wno-style -O1 --top-module scan_shift_tb \
+  --x-initial unique \
   -Mdir $work/obj -o scan_shift \
   $work/cells.v $work/macros.v $work/clock_gates.sv $netlist $here/scan_shift_tb.sv >@ stdout 2>@ stderr
-exec $work/obj/scan_shift +chains=$chains >@ stdout 2>@ stderr
+exec $work/obj/scan_shift +chains=$chains +verilator+rand+reset+2 +verilator+seed+7 >@ stdout 2>@ stderr

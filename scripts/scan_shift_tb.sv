@@ -8,35 +8,41 @@ module scan_shift_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic ing_valid = 1'b0;
+  logic ing_first = 1'b0;
   logic ing_last = 1'b0;
   logic [127:0] ing_data = '0;
   logic egr_ready = 1'b0;
   logic scan_clk = 1'b0;
   logic scan_mode = 1'b1;
-  logic scan_en = 1'b0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire ing_ready;
   wire egr_valid;
+  wire egr_first;
   wire egr_last;
   wire [63:0] egr_data;
   wire [CHAINS-1:0] scan_out;
+  wire [1:0] scan_phase;
 
   kochab_gmd dut (
     .clk(clk),
     .rst_n(rst_n),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
+    .ing_first(ing_first),
     .ing_last(ing_last),
     .ing_data(ing_data),
     .egr_valid(egr_valid),
     .egr_ready(egr_ready),
+    .egr_first(egr_first),
     .egr_last(egr_last),
     .egr_data(egr_data),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_phase(scan_phase)
   );
 
   int length [CHAINS];
@@ -44,6 +50,7 @@ module scan_shift_tb;
   bit history [CHAINS][$];
   int compared [CHAINS];
   int mismatches [CHAINS];
+  int phase_errors = 0;
 
   task automatic pulse();
     #HALF_PERIOD scan_clk = 1'b1;
@@ -91,19 +98,35 @@ module scan_shift_tb;
     end
     rounds += 64;
 
-    // the phase counter clears while scan_en is low
-    repeat (8) pulse();
+    // the phase counter powers up anywhere and must clear with scan_en low and scan_clk stopped
+    #(4 * HALF_PERIOD) scan_en = 1'b0;
+    #(4 * HALF_PERIOD);
+    if (scan_phase !== 2'd0) begin
+      $display("scan_phase is %b with scan_en low, before any scan_clk edge", scan_phase);
+      phase_errors++;
+    end
     scan_en = 1'b1;
+    #(4 * HALF_PERIOD);
 
-    // each group shifts once in every four scan_clk cycles, so a round is four cycles
+    // group g shifts on edge g of every four, so its inputs are set just before that edge and
+    // spoiled just after it, and a group that shifts on another edge takes the spoiled value
     for (int round = 0; round < rounds; round++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        bit value;
-        value = 1'($urandom);
-        history[chain].push_back(value);
-        scan_in[chain] = value;
+        history[chain].push_back(1'($urandom));
+        scan_in[chain] = ~history[chain][round];
       end
-      repeat (4) pulse();
+      for (int group = 0; group < CHAINS / 4; group++) begin
+        if (scan_phase !== 2'(group)) begin
+          phase_errors++;
+        end
+        for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
+          scan_in[chain] = history[chain][round];
+        end
+        pulse();
+        for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
+          scan_in[chain] = ~history[chain][round];
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (round >= length[chain] - 1) begin
           bit expected;
@@ -127,8 +150,8 @@ module scan_shift_tb;
         failed++;
       end
     end
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed > 0) begin
+    $display("%0d passed, %0d failed, %0d scan_phase errors", passed, failed, phase_errors);
+    if (failed > 0 || phase_errors > 0) begin
       $fatal(1, "scan shift failed");
     end
     $finish;
