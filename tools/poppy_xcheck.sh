@@ -17,12 +17,15 @@ module xcheck_tb;
   logic rst_n = 1'b0;
   logic ing_valid = 1'b0;
   logic ing_ready;
+  logic ing_first = 1'b0;
   logic ing_last = 1'b0;
   logic [127:0] ing_data = '0;
   logic egr_valid;
+  logic egr_first;
   logic egr_last;
   logic [63:0] egr_data;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic [1:0] scan_phase;
   int cycle = 0;
   int unknown = 0;
   int params = 0;
@@ -32,17 +35,20 @@ module xcheck_tb;
     .rst_n(rst_n),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
+    .ing_first(ing_first),
     .ing_last(ing_last),
     .ing_data(ing_data),
     .egr_valid(egr_valid),
     .egr_ready(1'b1),
+    .egr_first(egr_first),
     .egr_last(egr_last),
     .egr_data(egr_data),
     .scan_clk(1'b0),
     .scan_mode(1'b0),
     .scan_en(1'b0),
     .scan_in('0),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_phase(scan_phase)
   );
 
   always #0.3335 clk = ~clk;
@@ -60,8 +66,9 @@ module xcheck_tb;
     return {body, check};
   endfunction
 
-  task automatic send(logic [127:0] data, logic last);
+  task automatic send(logic [127:0] data, logic first, logic last);
     ing_data = data;
+    ing_first = first;
     ing_last = last;
     ing_valid = 1'b1;
     while (ing_ready !== 1'b1) begin
@@ -74,10 +81,11 @@ module xcheck_tb;
   // rst_n is low from the start, so the ports must be known from edge 6
   always @(negedge clk) begin
     cycle++;
-    if (cycle >= 6 && $isunknown({ing_ready, egr_valid, egr_last})) begin
+    if (cycle >= 6 && $isunknown({ing_ready, egr_valid, egr_first, egr_last, scan_phase})) begin
       unknown++;
       if (unknown <= 10) begin
-        $display("cycle %0d: ing_ready %b egr_valid %b egr_last %b", cycle, ing_ready, egr_valid, egr_last);
+        $display("cycle %0d: ing_ready %b egr_valid %b egr_first %b egr_last %b scan_phase %b", cycle, ing_ready,
+                 egr_valid, egr_first, egr_last, scan_phase);
       end
     end
     if (egr_valid === 1'b1 && egr_data[63:60] === 4'd2) begin
@@ -95,11 +103,10 @@ module xcheck_tb;
     repeat (12) @(negedge clk);
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
-    send('0, 1'b1);
-    send(header(4'd1, {12'd64, 12'd64, 12'd16, 12'd8, 3'd1, 49'd0}), 1'b1);
-    send(header(4'd3, 100'd0), 1'b0);
-    send({32'h0010_0008, 32'hFFF8_0010, 32'h0008_0008, 32'h0000_0010}, 1'b1);
-    send(header(4'd4, 100'd0), 1'b1);
+    send(header(4'd1, {12'd64, 12'd64, 12'd16, 12'd8, 3'd1, 49'd0}), 1'b1, 1'b1);
+    send(header(4'd3, 100'd0), 1'b1, 1'b0);
+    send({32'h0010_0008, 32'hFFF8_0010, 32'h0008_0008, 32'h0000_0010}, 1'b0, 1'b1);
+    send(header(4'd4, 100'd0), 1'b1, 1'b1);
     while (params == 0) begin
       @(negedge clk);
     end

@@ -38,8 +38,8 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-# the root mux and the group gates are written as cells and must stay as written
-set clock_cells [get_cells -quiet -hierarchical -filter {ref_name =~ ICG* || ref_name =~ AO22*} *u_cell*]
+# the root mux, the group gates and the phase counter's clear flops are written as cells and must stay as written
+set clock_cells [get_cells -quiet -hierarchical -filter {ref_name =~ ICG* || ref_name =~ AO22* || ref_name =~ DFFASRHQN*} *u_cell*]
 lappend clock_cells {*}[get_cells -quiet -hierarchical *u_select_inv*]
 if {[llength $clock_cells]} {
   set_dont_touch $clock_cells
