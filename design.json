@@ -70,6 +70,7 @@
       "+test=stalls",
       "+test=reset_fill",
       "+test=reset_source",
+      "+test=reset_ports",
       "+test=fill_hold",
       "+test=clamped",
       "+test=errors",

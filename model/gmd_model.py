@@ -424,58 +424,60 @@ class Unit:
         self.regions = [(0, 0)] * 3
         self.sequence = 0
         self.discarded = 0
-        self.state = "discard"
+        self.state = "header"
         self.packet = None
         self.beats = []
         self.last_fit = None
 
-    def discard(self):
-        self.discarded = min(self.discarded + 1, 65535)
+    def discard(self, count=1):
+        self.discarded = min(self.discarded + count, 65535)
 
-    def push(self, data, last):
+    def push(self, data, first, last):
         outputs = []
-        if self.state == "discard":
-            self.discard()
-            if last:
-                self.state = "header"
-        elif self.state == "header":
+        if first:
+            if self.state == "payload":
+                self.cut_packet()
             self.take_header(data, last, outputs)
-        else:
+        elif self.state == "payload":
             self.take_payload(data, last, outputs)
+        else:
+            self.discard()
         return outputs
 
+    # vectors and fills keep what they wrote, a source block is lost with all its beats
+    def cut_packet(self):
+        kind, _ = self.packet
+        if kind == SOURCE:
+            self.discard(len(self.beats) + 1)
+        self.state = "header"
+
     def take_header(self, data, last, outputs):
+        self.state = "header"
         kind = field(data, 111, 108)
         good = (field(data, 127, 112) == SYNC_WORD and crc8(data >> 8) == data & 0xFF
                 and CONFIG <= kind <= SOURCE)
         if not good:
             self.discard()
-            self.state = "header" if last else "discard"
             return
-        if kind in (CONFIG, WINDOW, FIT):
-            if kind == CONFIG:
-                self.width = field(data, 107, 96)
-                self.height = field(data, 95, 84)
-                self.threshold2 = field(data, 83, 72)
-                self.threshold3 = field(data, 71, 60)
-                self.gm_ref = field(data, 59, 57)
-                self.mat = IDENTITY
-                self.shear = (0, 0, 0, 0)
-            elif kind == WINDOW:
-                window = field(data, 107, 106)
-                if window < 3:
-                    self.regions[window] = (field(data, 105, 94) & ~7, field(data, 93, 82))
-            else:
-                outputs.append(("params", self.run_fit()))
-            self.state = "header" if last else "discard"
+        if kind == CONFIG:
+            self.width = field(data, 107, 96)
+            self.height = field(data, 95, 84)
+            self.threshold2 = field(data, 83, 72)
+            self.threshold3 = field(data, 71, 60)
+            self.gm_ref = field(data, 59, 57)
+            self.mat = IDENTITY
+            self.shear = (0, 0, 0, 0)
             return
-        if last:
-            # a packet that needs payload ends at its header
+        if kind == WINDOW:
+            window = field(data, 107, 106)
+            if window < 3:
+                self.regions[window] = (field(data, 105, 94) & ~7, field(data, 93, 82))
+            return
+        if kind == FIT:
+            outputs.append(("params", self.run_fit()))
+            return
+        if last or (kind == FILL and field(data, 107, 106) == 3):
             self.discard()
-            return
-        if kind == FILL and field(data, 107, 106) == 3:
-            self.discard()
-            self.state = "discard"
             return
         self.packet = (kind, data)
         self.beats = []
@@ -497,14 +499,13 @@ class Unit:
             word = field(head, 93, 85) + 2 * (count - 1)
             self.windows[window].write_word(y, word, data & ((1 << 64) - 1))
             self.windows[window].write_word(y, word + 1, data >> 64)
+        elif count < 4 and not last:
+            return
+        elif count < 4 or not last:
+            self.discard(count + 1)
+            self.state = "header"
+            return
         else:
-            if count < 4 and not last:
-                return
-            if count < 4 or not last:
-                for _ in range(count + 1):
-                    self.discard()
-                self.state = "header" if last else "discard"
-                return
             outputs.append(("record", self.run_block(head)))
         if last:
             self.state = "header"
@@ -570,6 +571,13 @@ class Unit:
         return record
 
 
+# stimulus flags that change what the model sees, as tests/cases/generate.py writes them
+FLAG_END = 0x0080
+FLAG_REPEAT = 0x0400
+FLAGS_RESET_BEFORE = 0x0002 | 0x0800 | 0x1000
+FLAGS_RESET_AFTER = 0x2000
+
+
 def read_stimulus(path):
     beats = []
     with open(path) as stream:
@@ -579,10 +587,12 @@ def read_stimulus(path):
                 continue
             value = int(text, 16)
             control = value >> 136
-            if control & 0x80:
+            if control & FLAG_END:
                 break
-            count = (control >> 16) if control & 0x400 else 1
-            beats.extend([(control, (value >> 128) & 1, value & ((1 << 128) - 1))] * count)
+            count = (control >> 16) if control & FLAG_REPEAT else 1
+            first = (value >> 129) & 1
+            last = (value >> 128) & 1
+            beats.extend([(control, first, last, value & ((1 << 128) - 1))] * count)
     return beats
 
 
@@ -635,14 +645,37 @@ def self_check():
 
     # parser and discard count
     unit = Unit()
-    assert unit.push(0, 1) == [] and unit.discarded == 1
-    unit.push(config_header(128, 128, 8, 4, 5), 1)
-    assert (unit.width, unit.height, unit.gm_ref) == (128, 128, 5)
-    unit.push(fit_header() ^ 1, 1)
+    assert unit.push(config_header(128, 128, 8, 4, 5), 1, 1) == []
+    assert (unit.width, unit.height, unit.gm_ref, unit.discarded) == (128, 128, 5, 0)
+    assert unit.push(0, 0, 1) == [] and unit.discarded == 1
+    unit.push(fit_header() ^ 1, 1, 1)
     assert unit.discarded == 2
-    params = unit.push(fit_header(), 1)[0][1]
+    params = unit.push(fit_header(), 1, 1)[0][1]
     assert params[0] == (2 << 60) | (2 << 14) | (5 << 11)
     assert params[2] == UNIT << 32 and params[3] == UNIT
+
+    # a header without ing_first is a stray beat
+    assert unit.push(fit_header(), 0, 1) == [] and unit.discarded == 3
+
+    # a header beat cuts a source block, which is lost with its beats
+    unit.push(source_header(1, 1, (0, 0), (0, 0)), 1, 0)
+    unit.push(0, 0, 0)
+    unit.push(0, 0, 0)
+    assert unit.push(fit_header(), 1, 1)[0][0] == "params" and unit.discarded == 6
+
+    # a cut fill keeps the words it wrote
+    unit.push(fill_header(1, 3, 4), 1, 0)
+    unit.push(0x11 | (0x22 << 64), 0, 0)
+    unit.push(window_header(1, 8, 0), 1, 0)
+    assert unit.windows[1].pixel(32, 3) == 0x11 and unit.windows[1].pixel(40, 3) == 0x22
+    assert unit.regions[1] == (8, 0) and unit.discarded == 6
+
+    # further beats of a header-only packet and a source block without ing_last on its fourth beat
+    unit.push(0, 0, 1)
+    unit.push(source_header(1, 1, (0, 0), (0, 0)), 1, 0)
+    for _ in range(5):
+        unit.push(0, 0, 0)
+    assert unit.state == "header" and unit.discarded == 13
     return True
 
 
@@ -652,13 +685,15 @@ def main(arguments):
         print("model checks passed")
         return 0
     unit = Unit()
-    for control, last, data in read_stimulus(arguments[0]):
-        if control & 0x2:
+    for control, first, last, data in read_stimulus(arguments[0]):
+        if control & FLAGS_RESET_BEFORE:
             unit.reset()
-        for kind, value in unit.push(data, last):
+        for kind, value in unit.push(data, first, last):
             beats = value if kind == "params" else [value]
             for beat in beats:
                 print(f"{kind} {beat:016x}")
+        if control & FLAGS_RESET_AFTER:
+            unit.reset()
     return 0
 
 
