@@ -54,12 +54,13 @@ set_input_delay {*}$clk_arrival -max 270 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_arrival -max 270 [get_ports {scan_phase[*]}]
-set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_phase[*]}]
 
 # scan_in reaches only the scan inputs of the chain heads, which scan_en = 0 deselects
 set_false_path -from [get_ports {scan_in[*]}]
 # scan_out is sampled by the tester only in shift, so the last flop of each chain has no functional output path
 set_false_path -to [get_ports {scan_out[*]}]
-# scan_phase comes from the scan_clk phase counter, which scan_en = 0 holds cleared, and the tester reads it only in shift
-set_false_path -to [get_ports {scan_phase[*]}]
+
+# shift phase, straight from the counter on scan_clk, which scan_en = 0 holds cleared
+set scan_arrival [at_mean_arrival scan_clk]
+set_output_delay {*}$scan_arrival -max 1000 [get_ports {scan_phase[*]}]
+set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_phase[*]}]
