@@ -3,6 +3,8 @@ Design review
 
 The plan was read against the requirements for ordinary operation, for limits, errors and mode changes, and for its budgets, by working concrete cases through it. Each fault that could be shown with a failing case is listed below with the fix now in the specification and the test or run that covers it. Severity is serious where the case loses data, breaks a target or leaves state unknown, and minor where it weakens a check.
 
+Items R13 to R17 come from a second reading of the plan against the requirements, made after the design was built. Each case held for the plan as written. Its test was run on the design as it then stood, and the fix column says whether the design already handled the case or was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -21,11 +23,11 @@ The plan was read against the requirements for ordinary operation, for limits, e
      - With a two-stage synchronizer and a registered tree, the parser enters reset on the same edge at which ``ing_ready`` is still high, so a beat counted as delivered is lost.
      - serious
      - ``ing_ready`` and ``egr_valid`` are reset from an earlier stage of the tree and held until the logic behind them leaves reset. The interface states both latencies.
-     - bench runs ``reset_fill`` and ``reset_source`` (no handshake inside the reset window, an access in the first cycle after it)
+     - bench runs ``reset_fill``, ``reset_source`` and ``reset_ports`` (no handshake inside the reset window, an access in the first cycle after it, the edge at which ``ing_ready`` rises)
    * - R3
      - A reset in mid-fill lets the parser take a payload beat as a header, which can overwrite window words or add a record.
      - serious
-     - Header beats carry a sync word and a CRC-8. After reset and after a bad header the parser discards up to the next ``ing_last`` and counts the beats.
+     - Header beats carry a sync word and a CRC-8, and the parser takes a header only from a beat marked with ``ing_first`` (R14). After reset and after a bad header it drops and counts every beat up to the next header beat.
      - bench runs ``reset_fill`` (payload shaped as a valid header) and ``errors``
    * - R4
      - ``egr_ready`` stays low while blocks keep arriving, and the next record is lost.
@@ -72,3 +74,28 @@ The plan was read against the requirements for ordinary operation, for limits, e
      - minor, no change
      - The synthesis step reports its count, and a count over 110,000 is recorded in runs/ as a floorplan decision.
      - synthesis counts in ``runs/lanes_trial.rst`` (86,044 to 100,612 cells)
+   * - R13
+     - The plan resets ``ing_ready`` from an earlier tree stage than the parser. An earlier stage also releases earlier, so ``ing_ready`` could rise while the parser and skid buffer are still in reset, and a beat that motion estimation holds valid through the reset is taken and lost.
+     - serious
+     - Already handled in the design. The port registers take the OR of the three tree stages, so they enter reset first and leave it last. The interface's reset tables give the edges.
+     - bench run ``reset_ports`` (a header held valid through a reset is taken once, at edge 7, after ``ing_ready`` rises at edge 6, and is executed; no handshake inside the reset window)
+   * - R14
+     - After a reset between packets the parser discards up to the next ``ing_last`` and so drops the whole next packet, usually a CONFIG. Taking the first beat as a header instead would decode payload after a reset in mid-packet. The ports gave the parser no way to tell the two apart.
+     - serious
+     - Changed. Motion estimation marks every header beat with the new input ``ing_first``, and the parser takes a header from no other beat. After reset it expects a header, beats without ``ing_first`` are dropped and counted, and a header beat inside a packet ends that packet. The design had instead required motion estimation to send one resynchronizing beat after a reset.
+     - bench runs ``reset_fill`` (a CONFIG straight after a reset between packets; payload shaped as valid headers after a reset in mid-fill), ``reset_source`` and ``errors`` (FILL, VECTORS and SOURCE packets cut by a header beat)
+   * - R15
+     - With one egress FIFO, a parameter packet finishing while ``egr_ready`` is low can take the entries that the acceptance rule promised to a block in flight, and the record arrives to a full FIFO.
+     - serious
+     - Already handled in the design. Records and parameter packets have separate storage: the record queue of four entries is reserved by the acceptance rule, and a parameter packet waits in a four-beat buffer of its own. The interface now states it.
+     - bench run ``stalls`` (``egr_ready`` low for 32,000 cycles across the end of a fit, with four records queued and blocks behind the FIT; nothing lost, duplicated or reordered, and the parameter packet leaves behind the queued records)
+   * - R16
+     - The shift phase counter is cleared synchronously on ``scan_clk``, which is stopped while ``scan_en`` is low, so a counter that powers up at 2 shifts every group two edges late while timing, which assumes phase 0, still passes. The port table also had no phase at the boundary for the divided group clocks.
+     - serious
+     - Changed. The counter's two flops have an asynchronous clear from ``scan_en`` (``gmd_clear_flop``), the only asynchronous pins in the design, and its value leaves the block as ``scan_phase``, timed to ``scan_clk``.
+     - bench run ``shift`` (``scan_phase`` zero before the first edge, clearing with ``scan_clk`` stopped at phases 2 and 3, stepping 0 to 3 on every edge); chain shift simulation of the routed netlist from a random start, with each group's ``scan_in`` valid only around its own edge (``make scan-shift``)
+   * - R17
+     - A parameter packet has four beats. A reset of the block alone after its first beat withdraws the rest, and mode decision, still inside that packet, takes the next packet as its remainder.
+     - serious
+     - Changed. The new output ``egr_first`` marks the first beat of every egress packet, and mode decision drops a packet that it has not seen end when a beat with ``egr_first`` arrives.
+     - bench run ``reset_ports`` (a parameter packet cut after beat 0 by a reset, judged by a monitor that is not reset with the block)
