@@ -35,4 +35,9 @@ exec verilator --binary --timing --timescale 1ps/1ps -j $threads -Wno-fatal -Wno
   --x-initial unique \
   -Mdir $work/obj -o scan_shift \
   $work/cells.v $work/macros.v $work/clock_gates.sv $netlist $here/scan_shift_tb.sv >@ stdout 2>@ stderr
-exec $work/obj/scan_shift +chains=$chains +verilator+rand+reset+2 +verilator+seed+7 >@ stdout 2>@ stderr
+
+# a counter left uncleared starts at zero one time in four, so eight random starts are shifted
+for {set seed 1} {$seed <= 8} {incr seed} {
+  puts "random start $seed"
+  exec $work/obj/scan_shift +chains=$chains +verilator+rand+reset+2 +verilator+seed+$seed >@ stdout 2>@ stderr
+}
