@@ -75,7 +75,7 @@ build/views/%.lib: scripts/sram_power_view.py
 sram-views: $(SRAM_VIEWS)
 
 # sign-off
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench: $(SRAM_VIEWS)
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_ci
