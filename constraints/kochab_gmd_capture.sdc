@@ -60,7 +60,9 @@ set_false_path -from [get_ports {scan_in[*]}]
 # scan_out is sampled by the tester only in shift, so the last flop of each chain has no functional output path
 set_false_path -to [get_ports {scan_out[*]}]
 
-# shift phase, straight from the counter on scan_clk, which scan_en = 0 holds cleared
+# shift phase, straight from the counter on scan_clk
 set scan_arrival [at_mean_arrival scan_clk]
 set_output_delay {*}$scan_arrival -max 1000 [get_ports {scan_phase[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_phase[*]}]
+# scan_en = 0 holds the phase counter cleared, and the tester reads scan_phase only in shift
+set_false_path -to [get_ports {scan_phase[*]}]
