@@ -93,7 +93,7 @@ xcheck:
 signoff: flow $(SRAM_VIEWS)
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	for check in xcheck check-floorplan scan-shift; do $(MAKE) $$check || status=1; done; \
+	for check in xcheck check-floorplan check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # views for integration

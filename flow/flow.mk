@@ -101,7 +101,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 	  -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
 
 # stage names
-.PHONY: floorplan place cts route eco final check-floorplan scan-shift
+.PHONY: floorplan place cts route eco final check-floorplan check-cells scan-shift
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -114,6 +114,10 @@ check-floorplan: $(FLOW_DIR)/place/$(TOP).odb scripts/check_floorplan.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=$(FLOW_DIR)/place/$(TOP).def \
 	  CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/$(TOP).def CHECK_CHAINS=$(FINAL_DIR)/$(TOP).chains \
 	  CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# SLVT share and hold buffer area on the final layout
+check-cells: $(FINAL_DIR)/$(TOP).def scripts/check_cells.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FINAL_DEF=$(FINAL_DIR)/$(TOP).def $(OPENROAD) -exit -no_splash scripts/check_cells.tcl
 
 # every chain flushed on the final netlist
 scan-shift: $(FINAL_DIR)/$(TOP).v
