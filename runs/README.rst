@@ -96,3 +96,23 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,925
      - ``signoff_3.rst``
+   * - sign-off 4, new ports
+     - 528bb8a
+     - whole sign-off, FAIL on sdc
+     - +14.9
+     - 0.00
+     - +7.1
+     - 0
+     - 0
+     - 15,686
+     - ``signoff_5.rst``
+   * - sign-off 5, scan_phase false path in func and capture
+     - 8adb6c2
+     - whole sign-off, SIGNOFF PASS
+     - +14.9
+     - 0.00
+     - +7.1
+     - 0
+     - 0
+     - 15,686
+     - ``signoff_5.rst``
