@@ -20,3 +20,7 @@ EQUIV = tools/equiv.sh
 
 # version commands for the tools table
 TOOL_VERSIONS = $(SYNTH_CMD) --version; $(PNR_CMD) --version; $(SIM_CMD) --version; $(EQUIV_CMD) --version
+
+# static timing for reading back the block's views
+STA_CMD = sta
+STA = $(STA_CMD) -no_init -no_splash -exit
