@@ -23,4 +23,4 @@ TOOL_VERSIONS = $(SYNTH_CMD) --version; $(PNR_CMD) --version; $(SIM_CMD) --versi
 
 # static timing for reading back the block's views
 STA_CMD = sta
-STA = $(STA_CMD) -no_init -no_splash -exit
+STA = $(STA_CMD) -no_init -exit
