@@ -12,6 +12,7 @@ PNR = $(PNR_CMD) $(PNR_FLAGS)
 SIM_CMD = poppy
 BENCH_SIM = tools/poppy_bench.sh
 XCHECK = tools/poppy_xcheck.sh
+FIFO_CHECK = tools/poppy_fifo_check.sh
 
 # equivalence of the last netlist with the RTL, in two jobs
 EQUIV_CMD = eqcheck
