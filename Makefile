@@ -6,7 +6,7 @@ PYTHON ?= python3
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DEFAULT_GOAL = synth
-.PHONY: synth equiv bench bench-sim early flow xcheck signoff handoff ci power-sources check-power-sources sram-views FORCE
+.PHONY: synth equiv bench bench-sim fifo-check early flow xcheck signoff handoff ci power-sources check-power-sources sram-views FORCE
 
 include tools/tools.mk
 
@@ -89,6 +89,10 @@ early: $(EARLY_DESIGN) $(SRAM_VIEWS)
 xcheck:
 	$(XCHECK)
 
+# the queue's assertions from an unknown start, and one of them firing on a bad pop after reset
+fifo-check:
+	$(FIFO_CHECK)
+
 # every bench run in the four-state simulator
 bench-sim:
 	$(BENCH_SIM)
@@ -114,6 +118,7 @@ handoff: flow
 ci:
 	$(MAKE) bench
 	$(MAKE) bench-sim
+	$(MAKE) fifo-check
 	$(MAKE) flow
 	$(MAKE) check-power-sources
 	$(MAKE) equiv
