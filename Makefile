@@ -98,9 +98,10 @@ bench-sim:
 	$(BENCH_SIM)
 
 # the command first, then the project's own checks, and every failure counts
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: flow $(SRAM_VIEWS)
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(THREADS) --out build/signoff_shift || status=1; \
 	for check in xcheck check-floorplan check-clocks check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
 	exit $$status
