@@ -6,7 +6,7 @@ PYTHON ?= python3
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DEFAULT_GOAL = synth
-.PHONY: synth equiv bench bench-sim fifo-check early flow xcheck signoff handoff ci power-sources check-power-sources sram-views FORCE
+.PHONY: synth equiv bench bench-sim fifo-check early flow xcheck signoff ci power-sources check-power-sources sram-views FORCE
 
 include tools/tools.mk
 
@@ -39,6 +39,9 @@ synth: $(NETLIST)
 # place and route
 FLOW_FINAL = build/final/$(TOP).def build/final/$(TOP).gds build/final/$(TOP).v
 -include flow/flow.mk
+
+# views for integration and their read-backs
+include flow/handoff.mk
 
 flow: $(FLOW_FINAL)
 
@@ -105,15 +108,6 @@ signoff: flow $(SRAM_VIEWS)
 	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(THREADS) --out build/signoff_shift || status=1; \
 	for check in xcheck check-floorplan check-clocks check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
 	exit $$status
-
-# views for integration
-HANDOFF_DIR = build/handoff
-
-handoff: flow
-	@mkdir -p $(HANDOFF_DIR)
-	cp build/final/$(TOP).gds build/final/$(TOP).lef build/final/$(TOP).v $(HANDOFF_DIR)/
-	cp build/final/$(TOP)*.lib build/final/$(TOP)*.spef build/final/$(TOP).chains $(HANDOFF_DIR)/
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_capture.sdc $(HANDOFF_DIR)/
 
 # each step is a fresh make, so that it sees the files of the step before
 ci:
