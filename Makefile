@@ -6,7 +6,7 @@ PYTHON ?= python3
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DEFAULT_GOAL = synth
-.PHONY: synth equiv bench bench-sim fifo-check early flow xcheck signoff ci power-sources check-power-sources sram-views FORCE
+.PHONY: synth equiv bench bench-sim warp-cases fifo-check early flow xcheck signoff ci power-sources check-power-sources sram-views FORCE
 
 include tools/tools.mk
 
@@ -92,6 +92,10 @@ early: $(EARLY_DESIGN) $(SRAM_VIEWS)
 xcheck:
 	$(XCHECK)
 
+# the model's warp against cases worked through AV1's block warp process
+warp-cases:
+	$(PYTHON) tests/warp_cases.py
+
 # the queue's assertions from an unknown start, and one of them firing on a bad pop after reset
 fifo-check:
 	$(FIFO_CHECK)
@@ -111,6 +115,7 @@ signoff: flow $(SRAM_VIEWS)
 
 # each step is a fresh make, so that it sees the files of the step before
 ci:
+	$(MAKE) warp-cases
 	$(MAKE) bench
 	$(MAKE) bench-sim
 	$(MAKE) fifo-check
