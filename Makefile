@@ -124,5 +124,6 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-handoff
 
 FORCE:
