@@ -2,18 +2,18 @@ name,figure,value
 kochab_gmd,bench_interval_cycles,192
 kochab_gmd,bench_lanes,2
 kochab_gmd,bench_worst_latency_cycles,213
-kochab_gmd,cell_area_um2,15686
+kochab_gmd,cell_area_um2,15794.4
 kochab_gmd,core_area_um2,71034.3
 kochab_gmd,die_area_um2,72672
 kochab_gmd,excepted_endpoints,110
 kochab_gmd,exceptions,20
-kochab_gmd,hold_slack_ns,0.007127
+kochab_gmd,hold_slack_ns,0.00766
 kochab_gmd,lane_cycles_per_block,384
 kochab_gmd,latency_beyond_interval,21
 kochab_gmd,max_delays_ns,0.667
 kochab_gmd,period_ns,0.667
-kochab_gmd,power_mw,90.2011
-kochab_gmd,setup_slack_ns,0.014897
-kochab_gmd,synth_cells,87820
-kochab_gmd,timed_endpoints,120979
-kochab_gmd,wire_length_um,946116
+kochab_gmd,power_mw,91.0094
+kochab_gmd,setup_slack_ns,0.01208
+kochab_gmd,synth_cells,86848
+kochab_gmd,timed_endpoints,120976
+kochab_gmd,wire_length_um,974183
