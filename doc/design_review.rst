@@ -5,6 +5,8 @@ The plan was read against the requirements for ordinary operation, for limits, e
 
 Items R13 to R17 come from a second reading of the plan against the requirements, made after the design was built. Each case held for the plan as written. Its test was run on the design as it then stood, and the fix column says whether the design already handled the case or was changed.
 
+Items R18 to R22 come from a reading of the design that passed sign-off 6 against the requirements. Each is covered on the design of sign-off 7.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -99,3 +101,28 @@ Items R13 to R17 come from a second reading of the plan against the requirements
      - serious
      - Changed. The new output ``egr_first`` marks the first beat of every egress packet, and mode decision drops a packet that it has not seen end when a beat with ``egr_first`` arrives.
      - bench run ``reset_ports`` (a parameter packet cut after beat 0 by a reset, judged by a monitor that is not reset with the block)
+   * - R18
+     - Each lane must be AV1's separable 8-tap warp filter, but the lanes' ROMs held a generated Lanczos table in the layout of ``Warped_Filters``, so no prediction matched an AV1 decoder's.
+     - serious
+     - Changed after the RTL freeze (commit 788889f). The ROMs, the model and the bench's expected data hold the 193 phases of ``Warped_Filters`` from the AV1 Bitstream and Decoding Process Specification (section 7.11.3.5), each summing to 128.
+     - ``tests/warp_cases.py`` (a translation, a zoom and a rotation worked through section 7.11.3.5, reaching phases 2 and 186; it fails on the old table); every bench run in both simulators; sign-off 7
+   * - R19
+     - Three RTL assertions (``gmd_decide``, ``gmd_warp_lane``, ``gmd_small_fifo``) fired on the first clock edges of a two-state run from a random start, before the synchronized reset reached the units.
+     - minor
+     - Each assertion is gated by its unit's local reset register, so it is off while that register is unknown or high. A four-state run from X with reset at the first edge reports none. No signal inside the RTL is defined before the local reset register is loaded, so a two-state random start can still fire them on the first two edges, which stays listed.
+     - ``make xcheck`` and ``make bench-sim`` (four-state runs from X, no assertion); ``make fifo-check`` (quiet from X with reset at the first edge, and the queue's assertion firing on a pop of the empty queue after reset); a two-state random start of the reset bench fired them at 334 ps and 1,002 ps in one of three seeds
+   * - R20
+     - A mutant that inverts ``scan_clk`` at the root mux survived, because the shift run never looked at when the group clocks rise.
+     - minor
+     - The shift run now shifts after a reset with traffic at both ports and requires every change of ``ing_ready`` on a ``scan_clk`` edge with ``scan_phase`` 0, every egress change on one with phase 3, and drained records exactly four ``scan_clk`` periods apart. Groups 1 and 2 drive no port, so their edges are judged by the chain shift simulation of the netlist.
+     - bench run ``shift`` (104 ``ing_ready`` changes, 28 egress changes and 18 drained records in the RTL; fails on the RTL with the inverted root mux input); sign-off's mutant run on commit ed99568 caught the mutant (number 28) with run ``shift``
+   * - R21
+     - Two mutants in the fitter survived: the load condition of the residual gate's steps and the divider's quotient register, each stuck at 1.
+     - minor
+     - Not changed. Neither can be seen at the ports, for the reasons the README gives, so both stay listed.
+     - sign-off mutant runs; the arguments in the README's known weaknesses
+   * - R22
+     - The specification planned about 85,000 placed cells, while the block placed 100,419 at two lanes.
+     - minor
+     - The specification gives the measured size, the lane trial's 7,300 cells a lane and each unit's size against its first estimate. ``LANES`` stays 2.
+     - lane trial (``runs/lanes_trial.rst``); ``tools/unit_cells.sh``; sign-off 7 placed count

@@ -27,7 +27,23 @@ clock and reset             ``gmd_clock_control``,  root clock mux, scan group g
 
 The lane count is ``LANES`` in package ``kochab_pkg``, from 2 to 5. SRAMs, clock gates, the clock mux and the synchronizer sit behind the wrappers ``gmd_sram_256x64``, ``gmd_sram_2048x39``, ``gmd_clock_gate``, ``gmd_clock_mux`` and ``gmd_sync``.
 
-The RTL is frozen at commit 528bb8a, and the outline of the floorplan section follows from that netlist. A later RTL change must name its reason, which is a report, a review finding or a failing test.
+RTL freeze
+----------
+
+The RTL is frozen at commit 528bb8a, and the outline of the floorplan section follows from that netlist. A later RTL change must name its reason, which is a report, a review finding or a failing test. One change followed the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Reason
+   * - 788889f
+     - The lanes' filter ROMs hold AV1's ``Warped_Filters`` in place of a generated Lanczos table of the same layout.
+     - A review finding: each lane must be AV1's separable 8-tap warp filter, and the generated table was not.
+
+The change alters only the constants of the two ROMs in every lane. The synthesized netlist has 86,876 cells against the frozen netlist's 87,848, and the outline is kept.
 
 Notation
 --------
@@ -48,7 +64,33 @@ Lanes   Rounds a block       Block interval     Latency bound   Stream carried
 5       5                    75 cycles          100 cycles      3840x2160 at 120 frames
 ======  ===================  =================  ==============  =======================
 
-The latency bound is 384 / ``LANES`` + 24 cycles from the acceptance of the fourth payload beat of a SOURCE packet to the cycle in which its record is valid at the egress port, with the egress queue empty and ``egr_ready`` high. A frame of 3840x2160 has 129,600 blocks, so 120 frames a second need one block every 96.4 cycles and 60 frames one every 192.9 cycles. The design is built with two lanes, because the lane count is set by size and two lanes come nearest the planned 85,000 placed cells (the lane trial in runs/). It therefore carries one 3840x2160 stream at 60 frames a second, with a block interval of 192 cycles and a latency bound of 216 cycles.
+The latency bound is 384 / ``LANES`` + 24 cycles from the acceptance of the fourth payload beat of a SOURCE packet to the cycle in which its record is valid at the egress port, with the egress queue empty and ``egr_ready`` high. A frame of 3840x2160 has 129,600 blocks, so 120 frames a second need one block every 96.4 cycles and 60 frames one every 192.9 cycles. The design is built with two lanes, because the lane count is set by size (see Size below). It therefore carries one 3840x2160 stream at 60 frames a second, with a block interval of 192 cycles and a latency bound of 216 cycles.
+
+Size
+----
+
+The block was first planned at about 85,000 placed cells with four lanes, from estimates of each unit. Measured, the block is about 100,000 placed cells at two lanes, and each lane adds about 7,300 synthesized cells (the lane trial in ``runs/lanes_trial.rst``: 86,044, 93,496 and 100,612 cells at two, three and four lanes). Two lanes are the count nearest the first plan, so ``LANES`` is 2. The placed count adds the clock tree, hold buffers and repair buffers to the synthesized count: sign-off 7 placed 102,070 cells from 86,876 synthesized.
+
+The table compares the first estimates with each unit synthesized alone under the block's clock (``tools/unit_cells.sh``, run on the RTL of commit 788889f). A unit synthesized alone keeps logic that the whole block shares or removes across its boundaries, so the units add up to 101,149 cells against 86,876 for the block.
+
+==================  ===============  ==================
+Unit                First estimate   Synthesized alone
+==================  ===============  ==================
+fitter              12,000           23,187
+SATD (each of 2)    4,500            11,262
+fetch               7,000            8,784
+block setup         2,000            5,722
+source buffer       2,500            4,737
+window (each of 3)  500              2,511
+prediction buffer   4,500            4,836
+ingress             4,000            4,352
+egress              2,000            2,555
+warp lane (each)    9,500            7,947
+decision            1,000            942
+clock and reset     200              29
+==================  ===============  ==================
+
+The fitter, the two SATD units, the block setup, the source buffer and the windows came out well above their estimates, and the warp lanes below theirs.
 
 Reference windows
 -----------------
@@ -100,7 +142,7 @@ Every prediction is made by the block warp process of the AV1 Bitstream and Deco
 
 Row index first, column second. The shear limits of a valid model keep offs within 0 to 192. One lane job is one column i2 of one prediction: fifteen horizontal sums, one per footprint row, then eight vertical sums.
 
-F is a table of 193 phases of eight signed 8-bit taps, each phase summing to 128, stored in two ROMs in every lane. It is generated by ``scripts/warp_filter.py`` as a Lanczos kernel (a = 4) sampled at the phase's offset, rounded, with the rounding error added to the largest tap and any tap above 127 limited to 127 with the excess moved to the next tap toward the sample point, or to the tap below when the sample point lies on it. It follows the layout and precision of the AV1 ``Warped_Filters`` table, whose values it does not reproduce, so the predictions are estimates for mode decision and not the decoder's reconstruction.
+F is the ``Warped_Filters`` table of the AV1 Bitstream and Decoding Process Specification (section 7.11.3.5, Block warp process), 193 phases of eight signed 8-bit taps, each phase summing to 128. Its values are typed into ``scripts/warp_filter.py``, which generates the two ROMs of every lane (``rtl/gmd_warp_filter_rom.sv``) and serves the model. ``tests/warp_cases.py`` checks the model's warp against three cases worked through that section (a translation, a zoom and a rotation whose horizontal phases reach rows 2 and 186).
 
 Skip prediction, SATD and decision
 ----------------------------------
@@ -279,7 +321,7 @@ Every register is clocked through ``clk`` or ``scan_clk`` at a root clock mux (s
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area and the macro outlines at a starting utilization of 62%, counting cells, taps and macros over the core. With 13,259 um2 of cells (the synthesis of the two-lane netlist) and 30,402 um2 of macro outlines (24 banks of 16.72 x 42 um and four strips of 20.33 x 166.6 um), and taps taking 0.4% of the rows, the core is 376.92 x 188.46 um, a 2:1 rectangle with its long axis west to east, and the die is 381.24 x 190.62 um. ``flow/floorplan.tcl`` derives both from the cell area that it is given.
+The outline follows from the synthesized cell area and the macro outlines at a starting utilization of 62%, counting cells, taps and macros over the core. With 13,259 um2 of cells (the synthesis of the two-lane netlist) and 30,402 um2 of macro outlines (24 banks of 16.72 x 42 um and four strips of 20.33 x 166.6 um), and taps taking 0.4% of the rows, the core is 376.92 x 188.46 um, a 2:1 rectangle with its long axis west to east, and the die is 381.24 x 190.62 um. ``flow/floorplan.tcl`` derives both from the cell area that it is given, which is held at the frozen netlist's 13,259 um2, so a later netlist does not move the outline.
 
 ====================  ======================================================================
 Region                Content
@@ -314,7 +356,7 @@ Over each bank and strip a denser M5 grid (2.7 um pitch) joins the macro's M4 su
 Clock tree
 ----------
 
-``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the layout of sign-off 6 the mean latency from the ``clk`` pin to each group's registers is 431 to 449 ps at the slow corner and 274 to 279 ps at the fast corner, and the registers of one group spread by 10 to 41 ps (``make check-clocks``, recorded with sign-off 6 in the table of runs).
+``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the layout of sign-off 7 the mean latency from the ``clk`` pin to each group's registers is 393.6 to 409.5 ps at the slow corner and 243.1 to 252.9 ps at the fast corner, and the registers of one group spread by 7.4 to 49.5 ps (``make check-clocks`` on that layout).
 
 The SRAMs hold their inputs 50 ps after the clock edge at every corner, while a register and a short path meet that at the fast corner only with hold buffers, which cost two to three times their fast-corner delay in setup at the slow corner. Each SRAM clock pin is therefore taken off its tree while the tree is built and joined afterwards at the input of the nearest buffer two stages below the root of its former net, about three buffer stages ahead of the registers, through a buffer of its own at the pin. This moves the SRAM clock earlier, which eases hold on its inputs and gives its 240 ps read path more time, at the cost of setup margin on the write and address paths, which have room.
 

@@ -30,3 +30,37 @@ region density
 ==========================  ================================================  =====================================================================
 
 A supply pin that is merely disconnected from its net does not reach the final gate, because the final stage connects every cell's supply pins by name before it checks them. A first form of that limit, which held every band within 10 points of the whole core's density, failed on the real layout because the vector-store band keeps wide channels free around its strips (26.2% against 39.0%), and it was replaced by the upper limit in the specification, since a sparse band costs neither routing nor drop.
+
+Checks added with sign-off 7
+----------------------------
+
+These ran on the layout and RTL of commit 1121c40. The damaged views are made by ``make check-handoff-damaged`` itself, and the other bad inputs were made by hand in scratch folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make warp-cases``
+     - model with the previous generated filter table
+     - zoom and both rotation blocks differ from the worked values, ``WARP CASES FAIL``
+   * - ``make fifo-check``
+     - a pop of the empty queue after reset (``+bad``)
+     - ``gmd_small_fifo.sv:50: immediate assertion failed``, run exits 1
+   * - ``make check-handoff``, abstract and pin table
+     - abstract without ``scan_out[3]``
+     - ``port scan_out[3] of the netlist has no pin in the abstract``, and the pin table differs
+   * - ``make check-handoff``, timing model
+     - slow model with ``egr_ready`` renamed
+     - ``port egr_ready of the netlist has no pin in the model``, no setup or hold arc of ``clk`` on it
+   * - ``make check-handoff``, constraints
+     - func SDC with ``ing_valdi``
+     - ``Warning 366: ... port 'ing_valdi' not found``
+   * - ``make check-handoff``, layout
+     - GDS with its outline moved 1 um east
+     - ``bounding box (0,0;382.24,190.62) differs from the abstract's outline``
+   * - bench run ``shift``, group clock edges
+     - RTL with ``scan_clk`` inverted at the root mux
+     - ``ing_ready changed to 0 in shift at 10207.738 ns, last scan_clk edge at 10206.488 ns with scan_phase 3``, BENCH FAIL in both simulators. Sign-off's mutant run catches the same mutant (number 28).
