@@ -136,3 +136,33 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,686
      - ``signoff_6.rst``
+   * - sign-off 7a, AV1 filter table, from a clean checkout, figures recorded
+     - ed99568
+     - whole sign-off, SIGNOFF FAIL (gatesim, the shift run's port check)
+     - +12.1
+     - 0.00
+     - +7.7
+     - 0
+     - 0
+     - 15,794
+     - ``signoff_7.rst``
+   * - sign-off 7b, release bars, from a clean checkout
+     - 1121c40
+     - whole sign-off, SIGNOFF PASS
+     - +12.1
+     - 0.00
+     - +7.7
+     - 0
+     - 0
+     - 15,794
+     - ``signoff_7.rst``
+   * - sign-off 7c, bench checks and shift workload after the random fill fix
+     - df577f9
+     - bench, coverage, mutants, gatesim, shift power and ir
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_7.rst``
