@@ -20,7 +20,7 @@ Run 7b is the sign-off of release 1.0. It ended::
   PASS  record       20 of 20 items passed
   SIGNOFF PASS kochab_gmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make signoff`` runs the whole sign-off first and then the shift workload and the project's own checks, so the one command made both the clean-checkout sign-off and the release run. The report of 7b has ``release`` set and nothing in ``not_run``. Frozen, antenna, rebuilt, levels and faults had nothing to judge, with the reasons the command gave: the configuration freezes nothing, the kit has no antenna rules, no rebuilt view is listed, no macro is a hardened block, and no fault is listed.
+``make signoff`` runs the whole sign-off first and then the shift workload and the project's own checks, so the one command made both the clean-checkout sign-off and the release run. A plain ``make signoff`` followed by a separate ``--release`` run, as two whole runs, did not fit in the time left after run 7a, so it was not made. The report of 7b has ``release`` set and nothing in ``not_run``. Frozen, antenna, rebuilt, levels and faults had nothing to judge, with the reasons the command gave: the configuration freezes nothing, the kit has no antenna rules, no rebuilt view is listed, no macro is a hardened block, and no fault is listed.
 
 Run 7c ran after 7b found that the shift workload had become weak. The shift run's new port window held ``scan_in`` low for 16,000 ``scan_clk`` periods, so the chains of the netlist settled into a fixed pattern and the shift workload measured 18.51 mW (drop VDD 0.42%, VSS 0.49%) against 33.08 mW with random fill in sign-off 6. The bench now shifts random data in that window (commit df577f9), which the RTL ignores, and 7c judged the bench and the shift workload again on the layout of 7b: bench, coverage, mutants (mutant 28 caught by run ``shift``, 7 and 103 surviving) and gate simulation passed, and the shift workload measured 21.57 mW with drops of 0.445% (VDD) and 0.513% (VSS). The figure stays below sign-off 6's 33.08 mW. The shift run is now about 40 us longer and the power is its average over the whole run, which is the likely cause, but the power of the shift window alone was not separated, so the cause is not confirmed.
 
