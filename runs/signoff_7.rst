@@ -68,7 +68,7 @@ Own checks on this layout
   check_cells: all passed
   16 passed, 0 failed, 0 scan_phase errors
 
-The floorplan check read 61.4% utilization at the floorplan and 16 chains of 1,198 to 1,199 flops. The clock check read group skews of 9.1 to 49.5 ps and group means 15.9 ps apart at the slow corner, and 7.4 to 36.9 ps and 9.8 ps at the fast corner. ``make check-handoff`` read back every view of this layout, ``make warp-cases`` and ``make fifo-check`` passed, and ``.ci/run`` passed from a fresh clone of commit 1121c40 with an empty HOME in 1,873 s.
+The floorplan check read 61.4% utilization at the floorplan and 16 chains of 1,198 to 1,199 flops. The clock check read group skews of 9.1 to 49.5 ps and group means 15.9 ps apart at the slow corner, and 7.4 to 36.9 ps and 9.8 ps at the fast corner. ``make check-handoff`` read back every view of this layout, ``make warp-cases`` and ``make fifo-check`` passed, and ``.ci/run`` passed from a fresh clone with an empty HOME, on commit 1121c40 in 1,873 s and on commit a7e5c0b (release 1.0 and its records) in 1,454 s.
 
 Not run or not judged
 ---------------------
