@@ -13,6 +13,7 @@ SIM_CMD = poppy
 BENCH_SIM = tools/poppy_bench.sh
 XCHECK = tools/poppy_xcheck.sh
 FIFO_CHECK = tools/poppy_fifo_check.sh
+SRAM_RATES = tools/poppy_sram_rates.sh
 
 # equivalence of the last netlist with the RTL, in two jobs
 EQUIV_CMD = eqcheck
