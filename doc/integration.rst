@@ -8,34 +8,56 @@ Views
 
 ``make handoff`` collects every view of the signed-off layout in ``build/handoff/``, and ``make check-handoff`` reads each one back with the tool that integration would use and fails on any warning or error.
 
-=============  ================================  ==========================================================
-View           File                              Content
-=============  ================================  ==========================================================
-layout         ``kochab_gmd.gds``                routed, merged GDS with the kit's cells and macros
-abstract       ``kochab_gmd.lef``                outline, signal pins, obstructions on M1 to M7, and the M8 and M9 straps as VDD and VSS pin shapes
-bump sites     ``kochab_gmd.bumps``              net, centre and side of every landing pad
-timing models  ``kochab_gmd_slow.lib``,          the block at SS and at FF, each written in a run of its own
-               ``kochab_gmd_fast.lib``
-netlist        ``kochab_gmd.v``                  routed, scan-inserted netlist with its supply connections
-parasitics     ``kochab_gmd_slow.spef``,         extracted from the routed layout
-               ``kochab_gmd_fast.spef``
-constraints    ``kochab_gmd_func.sdc``,          the block's constraints in each mode
-               ``kochab_gmd_shift.sdc``,
-               ``kochab_gmd_capture.sdc``
-scan chains    ``kochab_gmd.chains``             chain, group, shift phase, pins, flop order, inversions and length
-=============  ================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
 
-=====================  ======================================================================
-Read-back              What it checks
-=====================  ======================================================================
-abstract and netlist   linked together in OpenROAD with the kit's views, every port a pin of the same direction, both supplies with M8 and M9 shapes
-timing models          each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``
-constraints            each mode's SDC read in OpenSTA on the netlist without a warning
-layout                 the GDS read in KLayout, its outline equal to the abstract's and every pin drawn and labelled on its layer
-pin table              the pin table (``doc/pins.rst``) equal to the one generated from the abstract
-=====================  ======================================================================
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``kochab_gmd.gds``
+     - routed, merged GDS with the kit's cells and macros
+   * - abstract
+     - ``kochab_gmd.lef``
+     - outline, signal pins, obstructions on M1 to M7, and the M8 and M9 straps as VDD and VSS pin shapes
+   * - bump sites
+     - ``kochab_gmd.bumps``
+     - net, centre and side of every landing pad
+   * - timing models
+     - ``kochab_gmd_slow.lib``, ``kochab_gmd_fast.lib``
+     - the block at SS and at FF, each written in a run of its own
+   * - netlist
+     - ``kochab_gmd.v``
+     - routed, scan-inserted netlist with its supply connections
+   * - parasitics
+     - ``kochab_gmd_slow.spef``, ``kochab_gmd_fast.spef``
+     - extracted from the routed layout
+   * - constraints
+     - ``kochab_gmd_MODE_CORNER.sdc`` for the modes func, shift and capture at the slow and fast corners
+     - the block's constraints in each mode at each corner, as plain SDC generated from the signed-off layout
+   * - scan chains
+     - ``kochab_gmd.chains``
+     - chain, group, shift phase, pins, flop order, inversions and length
 
-``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, a port renamed in a timing model, a port misspelt in an SDC, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The SDC files source the sign-off command's helper (``at_mean_arrival``), which places the port delays at the mean clock arrival of the block's registers, so they read only where that helper is installed. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Read-back
+     - What it checks
+   * - abstract and netlist
+     - linked together in OpenROAD with the kit's views, every port a pin of the same direction, both supplies with M8 and M9 shapes
+   * - timing models
+     - each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``
+   * - constraints
+     - each mode's SDC read in OpenSTA on the netlist with the parasitics of each corner, with no other file sourced and without a warning, and its port slack equal to sign-off's within 1 ps
+   * - layout
+     - the GDS read in KLayout, its outline equal to the abstract's and every pin drawn and labelled on its layer
+   * - pin table
+     - the pin table (``doc/pins.rst``) equal to the one generated from the abstract
+
+``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, a port renamed in a timing model, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
 
 Placement
 ---------
@@ -74,6 +96,17 @@ Ports                                                     func and capture      
 ========================================================  ======================  ======================================
 
 Budgets count from the mean clock arrival at the block's registers, as the constraints state. Minimum delays are zero. Every input goes to a register near its pin and every output comes from a register, so the neighbours see no combinational path through the block, except that ``egr_ready`` also gates the load of the egress port register, as a valid/ready port requires.
+
+Constraints
+-----------
+
+The constraints of the hand-off are plain SDC. They source no other file and need no command beyond SDC and Tcl. ``make handoff`` generates them with ``flow/handoff_references.tcl`` (OpenROAD) and ``flow/handoff_sdc.tcl`` from the sign-off constraints (``constraints/kochab_gmd_MODE.sdc``) and the signed-off layout (``build/final/kochab_gmd.def`` with the SPEF of the corner), and the first line of each file names both. The files keep the sign-off constraints line for line, except that the sourced procedures of the sign-off command are replaced by a table of clock references and every clock is set propagated.
+
+The sign-off constraints count each port delay from the mean arrival of its clock at the block's registers. Sign-off resolves that reference in each timing session, which holds one mode and one corner, to the register clock pin whose propagated arrival lies nearest the mean (macros and clock gates aside). The generator loads the layout in the same way, one mode and corner a session, and writes out the pin that the sign-off command's ``at_mean_arrival`` returns there. Every reference is a pin and none is a number. With a pin the delays in the file stay the budgets of the port budget table (270 ps, 330 ps and 1.0 ns), and the tree's arrival at the reference register is added by the timer. A number would have to fold that arrival into each delay.
+
+The pins differ between the slow and the fast corner, so the hand-off has one file for each mode and corner. One pin for both corners would not hold sign-off's budgets within 1 ps. On the layout of sign-off 7, the register of ``scan_group0`` that lay nearest the mean at both corners together arrived 1.7 ps after the slow corner's reference and 1.5 ps before the fast corner's. The chip's timing must therefore read the SDC of the corner that it times, as it already reads the Liberty and SPEF of that corner. The pins are names of the routed netlist and change with every layout, so the files must be generated again from each new layout. The reference table at the head of each generated file names the pin of every clock.
+
+``make check-handoff`` reads each file in OpenSTA with nothing else sourced, and fails on a ``source`` line or an unknown command. It then times the routed netlist with the file and the SPEF of its corner, one corner a session, and compares the worst setup and hold slack of each port group (``ing_*``, ``egr_*`` and ``scan_*``) with the same layout timed with the sign-off constraints in OpenROAD. The two must agree within 1 ps. Note that OpenSTA passes no clock edge through an ICG whose enable or test enable is held at 1. Both sides therefore read copies of the kit's sequential libraries without that arc condition, as sign-off does, and a chip that times the block with OpenSTA and the kit's own libraries will find the registers behind the held-open gates untimed.
 
 Reset
 -----
@@ -133,4 +166,3 @@ Known limits
 - The kit has no sign-off DRC deck of its own, so sign-off runs the flow's deck on windows of the die and leaves the markers of rules that stock blocks break too unjudged (156 of 780 windows and 101,953 markers in 15 rules in sign-off 7).
 - The kit's technology LEF has no antenna rules, so the abstract carries no antenna data.
 - Both parasitic corners come from one set of extraction rules.
-- The SDC files need the sign-off command's helper, as the views section states.

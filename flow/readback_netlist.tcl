@@ -8,10 +8,12 @@ source [file join [file dirname [info script]] settings.tcl]
 # supply pins for the netlist's VDD and VSS (201), which the abstract read-back links instead
 suppress_msg 1212 201
 
+set process [dict get $corner_process [expr {[info exists ::env(READBACK_CORNER)] ? $::env(READBACK_CORNER) : "slow"}]]
 foreach flavor $threshold_flavors {
   dict for {group date} $lib_groups {
     set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_${date}.$suffix
+    set dir [expr {$group eq "SEQ" ? $::env(SEQ_LIB_DIR) : $lib_dir}]
+    read_liberty $dir/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_${date}.$suffix
   }
 }
 foreach macro $macro_masters {
