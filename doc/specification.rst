@@ -353,6 +353,57 @@ M9     two 1.6 um pairs under each column  feed from the bump pads
 
 Over each bank and strip a denser M5 grid (2.7 um pitch) joins the macro's M4 supply pins. The vias from M6 to M7 and from M8 to M9 are drawn at cut pitches of 0.078 um and 0.114 um, because the default arrays break the kit's via spacing rules. The static drop limit of 3% at 1.25 times the power is 2.4% at the simulated power, for both the functional workload and the shift run.
 
+Power workloads
+---------------
+
+Power and static drop are judged on two runs of the testbench, each inside a window that the run marks with ``FIGURE`` lines and that the power files name as ``from_ns`` and ``to_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Bench run
+     - Window
+     - Length (sign-off 8 bench)
+   * - functional
+     - ``test=workload``
+     - from the first to the last measured block (``workload_window_start_ns``, ``workload_window_end_ns``)
+     - 320 blocks in 61,248 cycles, 40.85 us
+   * - shift
+     - ``test=shift``
+     - from the end of the first chain load to 4,804 ``scan_clk`` periods later (``shift_window_start_ns``, ``shift_window_end_ns``)
+     - 4,804 shifts, 12.01 us
+
+The functional window is the block phase at the full rate, with egress never held. Configuration, the vector load, the three fit passes and the first reference fill lie before it. In the shift window ``clk`` is stopped, ``scan_mode`` and ``scan_en`` are high, and all 16 chains shift random data at 400 MHz, the four groups in turn. It opens once 4,796 ``scan_clk`` periods have passed, which is 1,199 shifts of every chain, the length of the longest, so every scan flop toggles at random fill throughout the window. The port checks of the shift run come after the window.
+
+The kit's SRAM views carry placeholder energy tables, which sign-off's views leave out, so each macro's power is added as a fixed figure for its kind. That figure is the estimate at one access a cycle (3.5 mW for a 256x64 bank, 5 mW for a 2048x39 strip) times the access rate of the busiest instance of the kind inside the window. ``make sram-rates`` counts every macro's reads and writes in the simulator, with a counter bound to each macro model, and ``make power-sources`` writes both power files from the busiest rates. The counter also asserts that no macro is enabled on any of its clock edges in the shift window, and ``make sram-rates-damaged`` shows that assertion firing when the banks' enables are not gated in shift. ``make scan-shift`` checks the same on the final netlist while the chains are flushed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Workload
+     - Busiest instance
+     - Accesses a cycle
+     - Power a macro
+   * - 256x64 bank (24)
+     - functional
+     - window 0, bank 1: 21,588 reads and 269 writes in 61,248 cycles
+     - 0.3569
+     - 1.249 mW
+   * - 2048x39 strip (4)
+     - functional
+     - none accessed
+     - 0
+     - 0
+   * - both kinds
+     - shift
+     - none accessed (1,201 clock edges each)
+     - 0
+     - 0
+
+The rates are those of ``make sram-rates`` on the sign-off 8 bench. Every bank is read in about a third of the block phase's cycles, so the banks draw 30.0 mW together. The strips are written while the vectors load and read by the fit passes, both ahead of the functional window, and are idle in the block phase.
+
 Clock tree
 ----------
 

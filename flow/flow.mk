@@ -104,7 +104,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift
+.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -132,3 +132,16 @@ check-cells: $(FINAL_DIR)/$(TOP).def scripts/check_cells.tcl
 # every chain flushed on the final netlist
 scan-shift: $(FINAL_DIR)/$(TOP).v
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/scan_shift.tcl $< $(FINAL_DIR)/$(TOP).chains build/scan_shift $(SIM_THREADS)
+
+# the flush must fail on a copy of the netlist with one macro enabled in shift
+SHIFT_DAMAGED = build/scan_shift_damaged
+
+scan-shift-damaged: $(FINAL_DIR)/$(TOP).v
+	mkdir -p $(SHIFT_DAMAGED)
+	sed "0,/\.ce_in([^)]*)/s//.ce_in(1'b1)/" $< > $(SHIFT_DAMAGED)/$(TOP).v
+	! cmp -s $< $(SHIFT_DAMAGED)/$(TOP).v
+	if PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/scan_shift.tcl $(SHIFT_DAMAGED)/$(TOP).v $(FINAL_DIR)/$(TOP).chains \
+	    $(SHIFT_DAMAGED)/work $(SIM_THREADS) > $(SHIFT_DAMAGED)/run.log 2>&1; then \
+	  echo "the flush passed with a macro enabled in shift"; exit 1; \
+	fi
+	grep -m 2 '^macros:' $(SHIFT_DAMAGED)/run.log

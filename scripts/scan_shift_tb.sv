@@ -1,5 +1,28 @@
 `timescale 1ps / 1ps
 
+package macro_idle_pkg;
+  longint edges = 0;
+  longint accesses = 0;
+endpackage
+
+// every macro must stay idle in shift, whatever the chains hold
+module macro_idle_check (
+  input wire clk,
+  input wire ce_in
+);
+  always @(posedge clk) begin
+    if (scan_shift_tb.scan_en) begin
+      macro_idle_pkg::edges++;
+      if (ce_in !== 1'b0) begin
+        macro_idle_pkg::accesses++;
+      end
+    end
+  end
+endmodule
+
+bind fakeram_256x64 macro_idle_check u_idle_check (.clk(clk), .ce_in(ce_in));
+bind fakeram7_2048x39 macro_idle_check u_idle_check (.clk(clk), .ce_in(ce_in));
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -169,6 +192,11 @@ module scan_shift_tb;
       end
     end
     $display("%0d passed, %0d failed, %0d scan_phase errors", passed, failed, phase_errors);
+    $display("macros: %0d clock edges in shift, %0d of them with ce_in not low", macro_idle_pkg::edges,
+             macro_idle_pkg::accesses);
+    if (macro_idle_pkg::edges == 0 || macro_idle_pkg::accesses > 0) begin
+      failed++;
+    end
     if (failed > 0 || phase_errors > 0) begin
       $fatal(1, "scan shift failed");
     end
