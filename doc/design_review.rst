@@ -7,6 +7,8 @@ Items R13 to R17 come from a second reading of the plan against the requirements
 
 Items R18 to R22 come from a reading of the design that passed sign-off 6 against the requirements. Each is covered on the design of sign-off 7.
 
+Items R23 to R27 come from a reading of release 1.0 against the requirements. Each is covered on the design of sign-off 8, whose layout equals that of sign-off 7.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -126,3 +128,28 @@ Items R18 to R22 come from a reading of the design that passed sign-off 6 agains
      - minor
      - The specification gives the measured size, the lane trial's 7,300 cells a lane and each unit's size against its first estimate. ``LANES`` stays 2.
      - lane trial (``runs/lanes_trial.rst``); ``tools/unit_cells.sh``; sign-off 7 placed count
+   * - R23
+     - The requirements' second IR workload is the chains toggling at random fill, but the shift workload's power was the average of the whole bench run ``shift``, which also holds a reset, a functional stretch and a port window. It measured 21.6 mW in sign-off 7, and whether the chains toggled at random fill in any of it was not shown.
+     - minor
+     - The shift run prints ``FIGURE`` lines around a window that opens after one whole chain load of random fill (4,796 ``scan_clk`` periods, 1,199 shifts of each chain) and lasts 4,804 more, with ``clk`` stopped, and the shift power file names them. The port window stays in the same run, after the power window, so no check moved. ``runs/signoff_8.rst`` shows from sign-off's instance power why the window draws less than the whole-run averages of sign-offs 6 and 7.
+     - bench run ``shift``; sign-off 8, power and drop with the shift workload
+   * - R24
+     - The functional workload's power was its average over configuration, the vector load, the three fit passes and the first reference fill as well as the blocks, so the sustained full-rate figure was not measured.
+     - minor
+     - The workload run prints ``FIGURE`` lines at the first and last measured block, the block phase at the full rate with egress never held (320 blocks, 61,248 cycles), and the functional power file names them.
+     - bench run ``workload``; sign-off 8, power and drop with the functional workload
+   * - R25
+     - Sign-off added 1.4 mW to each bank and 1.25 mW to each vector-store strip, figures typed into the Makefile with no measured access rate behind them. In the block phase the strips are idle and the banks are accessed at 0.357 a cycle, so the strips' figure was not that phase's.
+     - minor
+     - ``make sram-rates`` counts every macro's reads and writes inside each power window with a counter bound to the macro models, and ``make power-sources`` writes ``macro_mw`` from the busiest instance's rate times the specification's full-rate figure, with the derivation in the power files and the specification (Power workloads). The counter asserts that no macro is enabled in the shift window, and ``make scan-shift`` counts the same on the final netlist.
+     - ``make sram-rates``; ``make sram-rates-damaged`` (fires with the banks' enables ungated in shift); ``make check-power-sources`` in CI; ``make scan-shift`` and ``make scan-shift-damaged`` (fails with one macro's enable tied high); sign-off 8
+   * - R26
+     - The hand-off SDC files sourced the sign-off command's helper (``at_mean_arrival``), so a chip team without that command could not read them.
+     - serious
+     - ``make handoff`` generates plain SDC for each mode and corner from the sign-off constraints and the routed layout, with every clock reference written out as the register pin that the helper picks in that session (``doc/integration.rst``, Constraints).
+     - ``make check-handoff`` in CI (each file read with nothing sourced, port group slack equal to the sign-off constraints' within 1 ps at both corners); ``make check-handoff-damaged`` (fails with the ingress input delay raised by 100 ps)
+   * - R27
+     - Hold repair placed 4,875 buffers in sign-off 7 against 2,959 in sign-off 6, and the registers of scan group 1 spread by 49.5 ps at SS, both inside their limits but unexplained.
+     - minor
+     - Traced, not changed. The window banks take their clock through 30 to 210 um of wire from a tap on group 1's tree, which the rebuilt tree made 45 to 105 ps long, so the banks no longer lead the registers that write them and 2,158 hold buffers sit on their inputs. The same wires load the tree branch that carries group 1's latest registers. Three flow changes that moved the bank clocks or the tree-stage hold repair were built and each was worse or no better, so none was kept (``runs/signoff_8.rst``).
+     - ``make trace-clocks`` on the layout of sign-off 8; ``runs/signoff_8.rst``

@@ -104,7 +104,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged
+.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -145,3 +145,23 @@ scan-shift-damaged: $(FINAL_DIR)/$(TOP).v
 	  echo "the flush passed with a macro enabled in shift"; exit 1; \
 	fi
 	grep -m 2 '^macros:' $(SHIFT_DAMAGED)/run.log
+
+# what each hold buffer serves, and which sinks set each group's skew, on the final layout
+TRACE_DIR = build/trace
+TRACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl \
+  TRACE_DB=$(FINAL_DIR)/$(TOP).odb
+
+trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.tcl scripts/trace_hold_table.tcl
+	mkdir -p $(TRACE_DIR)
+	for corner in slow fast; do \
+	  $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_SDC=constraints/$(TOP)_func.sdc $(PNR) scripts/trace_skew.tcl \
+	    > $(TRACE_DIR)/skew_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/skew_$$corner.log; exit 1; }; \
+	done
+	for mode in func capture shift; do \
+	  for corner in slow fast; do \
+	    $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_MODE=$$mode TRACE_SDC=constraints/$(TOP)_$$mode.sdc \
+	      TRACE_OUT=$(TRACE_DIR)/hold_$${mode}_$$corner.tsv $(PNR) scripts/trace_hold.tcl \
+	      > $(TRACE_DIR)/hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/hold_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) | tee $(TRACE_DIR)/hold_table.txt
