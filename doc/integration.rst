@@ -129,18 +129,18 @@ The static drop inside the block is held to 2.4% of the supply at the simulated 
      - VDD drop
      - VSS drop
      - Run
-   * - functional
-     - 91.0 mW
-     - 1.42%
-     - 1.52%
-     - sign-off 7
-   * - shift
-     - 21.6 mW
-     - 0.45%
-     - 0.51%
-     - sign-off 7, shift workload
+   * - functional, block phase at the full rate
+     - 85.4 mW
+     - 1.43%
+     - 1.57%
+     - sign-off 8
+   * - shift, chains at random fill
+     - 13.8 mW
+     - 0.25%
+     - 0.30%
+     - sign-off 8, shift workload
 
-The drops are judged at 1.25 times each workload's power against the 3% limit. The SRAM power in both rests on the specification's estimate per access, because the kit's SRAM views carry no power.
+The drops are judged at 1.25 times each workload's power against the 3% limit. Each power is the average over the workload's sustained window (specification, Power workloads). The SRAM power in both is the specification's full-rate estimate scaled by the access rate that the testbench counts in that window, because the kit's SRAM views carry no power.
 
 Test
 ----

@@ -411,6 +411,8 @@ Clock tree
 
 The SRAMs hold their inputs 50 ps after the clock edge at every corner, while a register and a short path meet that at the fast corner only with hold buffers, which cost two to three times their fast-corner delay in setup at the slow corner. Each SRAM clock pin is therefore taken off its tree while the tree is built and joined afterwards at the input of the nearest buffer two stages below the root of its former net, about three buffer stages ahead of the registers, through a buffer of its own at the pin. This moves the SRAM clock earlier, which eases hold on its inputs and gives its 240 ps read path more time, at the cost of setup margin on the write and address paths, which have room.
 
+On the layout of sign-off 8 the tap works as intended for the vector-store strips, which are clocked at 275 to 287 ps at SS, about 110 ps ahead of their registers. The window banks are clocked at 390.6 to 445.3 ps against a mean of 409.5 ps for group 1's registers, because the wire from the tap to the buffer at each bank pin runs 30 to 210 um and takes 45 to 105 ps. Their inputs therefore carry 2,158 of the layout's 4,875 hold buffers, and the write-data paths keep about 15 ps of setup. A tap one stage nearer the root made the banks early enough to break setup on those paths (-47 ps after routed repair), and a buffer placed at the tap rather than at the pin made them later still, so the tap stays at two stages (``make trace-clocks``, ``runs/signoff_8.rst``).
+
 The port budgets count from the mean clock arrival at the registers, and a register at a port must lie within 5% of the period of that mean. The ingress column at the west edge sits at the far end of its group's tree, so after the tree the port registers more than 12 ps off the mean are regrouped in clusters of up to 16, each with a buffer of its own fed from the tree net whose arrival brings the cluster nearest the mean.
 
 Each group's tree is held to its own bounds, because the groups shift a quarter of a group period apart and launch into each other only through the chains' stitches and the functional paths. Inside a group the registers' clock arrivals may spread by at most 10% of the ``clk`` period (66.7 ps) at either corner, and the mean arrivals of the four groups may differ by at most 5% of the period (33.4 ps), the same window as the port registers, since the port budgets count from one mean over all groups. The SRAM clock pins run early by design and are left out of both figures. The band of each group may hold cells at a density of at most 70% outside the macros, which is the placement's 60% target density plus the 10 points that the tree and timing repair may add. ``make check-clocks`` measures all three on the routed layout.

@@ -166,3 +166,53 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - -
      - -
      - ``signoff_7.rst``
+   * - trial, no hold repair at the tree stage
+     - aa08763, changed as named
+     - routed, after ECO
+     - +12.7
+     - -
+     - +6.9
+     - 0
+     - 0
+     - -
+     - ``signoff_8.rst``
+   * - trial, bank clock taps one stage nearer the root
+     - c00b12c, changed as named
+     - routed, ECO stopped on setup
+     - -47.2
+     - -
+     - +9.3
+     - 0
+     - 0
+     - -
+     - ``signoff_8.rst``
+   * - trial, bank clock buffer at the tap
+     - c00b12c, changed as named
+     - routed, after ECO
+     - +13.4
+     - -
+     - +9.5
+     - 0
+     - 0
+     - 15,846
+     - ``signoff_8.rst``
+   * - sign-off 8a, windowed power figures recorded
+     - 9553554
+     - design, bench and power, SIGNOFF PARTIAL (all passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_8.rst``
+   * - sign-off 8b, release bars, from a clean checkout
+     - 77e91f5
+     - whole sign-off, SIGNOFF PASS
+     - +12.1
+     - 0.00
+     - +7.7
+     - 0
+     - 0
+     - 15,794
+     - ``signoff_8.rst``
