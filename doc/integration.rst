@@ -26,7 +26,7 @@ Views
      - net, centre and side of every landing pad
    * - timing models
      - ``kochab_gmd_slow.lib``, ``kochab_gmd_fast.lib``
-     - the block at SS and at FF, each written in a run of its own
+     - the block at SS and at FF, each written in a run of its own with only that corner's libraries and parasitics loaded, from the constraints without their ``set_driving_cell`` lines, so that no arc of the fast model carries a slow delay and no arc counts a driver at the clock port
    * - netlist
      - ``kochab_gmd.v``
      - routed, scan-inserted netlist with its supply connections
@@ -49,7 +49,7 @@ Views
    * - abstract and netlist
      - linked together in OpenROAD with the kit's views, every port a pin of the same direction, both supplies with M8 and M9 shapes
    * - timing models
-     - each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``
+     - each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``; and every clock-to-output and clock tree path table of the fast model below the slow model's at both ends
    * - constraints
      - each mode's SDC read in OpenSTA on the netlist with the parasitics of each corner, with no other file sourced and without a warning, and its port slack equal to sign-off's within 1 ps
    * - layout
@@ -57,7 +57,7 @@ Views
    * - pin table
      - the pin table (``doc/pins.rst``) equal to the one generated from the abstract
 
-``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, a port renamed in a timing model, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
+``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
 
 Placement
 ---------

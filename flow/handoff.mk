@@ -71,7 +71,7 @@ READBACK_DIR ?= $(HANDOFF_DIR)
 READBACK_LOGS = $(READBACK_DIR)/logs
 READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) SEQ_LIB_DIR=$(HANDOFF_LIBS) \
   READBACK_DESIGN=$(TOP) READBACK_NETLIST=$(READBACK_DIR)/$(TOP).v
-READBACK_CHECKS = check-handoff-lef check-handoff-gds check-handoff-pins \
+READBACK_CHECKS = check-handoff-lef check-handoff-gds check-handoff-pins check-handoff-corners \
   $(addprefix check-handoff-lib-,$(HANDOFF_CORNERS)) $(addprefix check-handoff-sdc-,$(HANDOFF_MODES))
 
 .PHONY: $(READBACK_CHECKS)
@@ -95,6 +95,11 @@ check-handoff-lef:
 # timing models against the netlist's ports
 $(addprefix check-handoff-lib-,$(HANDOFF_CORNERS)): check-handoff-lib-%:
 	$(call readback,lib_$*,$(READBACK_ENV) READBACK_LIBERTY=$(READBACK_DIR)/$(TOP)_$*.lib $(STA) flow/readback_liberty.tcl)
+
+# the fast model's delay arcs below the slow model's, so that neither model was written with the
+# other corner's delays loaded
+check-handoff-corners:
+	$(call readback,corners,$(PYTHON) scripts/view_corners.py $(READBACK_DIR)/$(TOP)_slow.lib $(READBACK_DIR)/$(TOP)_fast.lib)
 
 # constraints of each mode on the netlist and parasitics of each corner, sourcing nothing, and
 # port slack against the same layout timed with the sign-off constraints
@@ -122,7 +127,7 @@ DAMAGED_DIR = $(HANDOFF_DIR)/damaged
 
 check-handoff-damaged: handoff
 	rm -rf $(DAMAGED_DIR)
-	for damage in lef lib sdc delay gds; do \
+	for damage in lef lib corners sdc delay gds; do \
 	  mkdir -p $(DAMAGED_DIR)/$$damage; ln -s $(abspath $(HANDOFF_VIEWS)) $(DAMAGED_DIR)/$$damage/; \
 	done
 	rm $(DAMAGED_DIR)/lef/$(TOP).lef
@@ -131,6 +136,9 @@ check-handoff-damaged: handoff
 	rm $(DAMAGED_DIR)/lib/$(TOP)_slow.lib
 	sed 's/pin("egr_ready")/pin("egr_readx")/' $(HANDOFF_DIR)/$(TOP)_slow.lib > $(DAMAGED_DIR)/lib/$(TOP)_slow.lib
 	! cmp -s $(HANDOFF_DIR)/$(TOP)_slow.lib $(DAMAGED_DIR)/lib/$(TOP)_slow.lib
+	rm $(DAMAGED_DIR)/corners/$(TOP)_fast.lib
+	sed 's/^library ($(TOP)_slow)/library ($(TOP)_fast)/' $(HANDOFF_DIR)/$(TOP)_slow.lib > $(DAMAGED_DIR)/corners/$(TOP)_fast.lib
+	! cmp -s $(HANDOFF_DIR)/$(TOP)_fast.lib $(DAMAGED_DIR)/corners/$(TOP)_fast.lib
 	rm $(DAMAGED_DIR)/sdc/$(TOP)_func_slow.sdc
 	sed 's/{ing_valid ing_first/{ing_valdi ing_first/' $(HANDOFF_DIR)/$(TOP)_func_slow.sdc > $(DAMAGED_DIR)/sdc/$(TOP)_func_slow.sdc
 	! cmp -s $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(DAMAGED_DIR)/sdc/$(TOP)_func_slow.sdc
@@ -142,7 +150,7 @@ check-handoff-damaged: handoff
 	  -rd out_file=$(DAMAGED_DIR)/gds/$(TOP).gds -r flow/readback_shift_outline.py
 	# the views are built by now, so the inner runs leave them as they stand
 	status=0; \
-	for run in lef:lef lef:pins lib:lib-slow sdc:sdc-func delay:sdc-func gds:gds; do \
+	for run in lef:lef lef:pins lib:lib-slow corners:corners sdc:sdc-func delay:sdc-func gds:gds; do \
 	  damage=$${run%%:*}; check=check-handoff-$${run#*:}; \
 	  if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o handoff $$check READBACK_DIR=$(DAMAGED_DIR)/$$damage \
 	      > $(DAMAGED_DIR)/$$damage/$$check.out 2>&1; then \

@@ -64,3 +64,19 @@ These ran on the layout and RTL of commit 1121c40. The damaged views are made by
    * - bench run ``shift``, group clock edges
      - RTL with ``scan_clk`` inverted at the root mux
      - ``ing_ready changed to 0 in shift at 10207.738 ns, last scan_clk edge at 10206.488 ns with scan_phase 3``, BENCH FAIL in both simulators. Sign-off's mutant run catches the same mutant (number 28).
+
+Check added after release 1.1
+-----------------------------
+
+This ran on the layout of release 1.1 (routed DEF sha256 00bad772a4d5), rebuilt from an empty build folder by ``make flow``. ``make check-handoff`` passed it with ``PASS: 352 delay tables, each fast table below the slow one at both ends (fast at most 0.68 of slow)``, and ``make check-handoff-damaged`` made the bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make check-handoff``, timing model corners
+     - fast model replaced by the slow model under the fast model's library name
+     - ``egr_data[12] from clk (rising_edge, cell_rise): fast 543.48 to 726.55 ps, slow 543.48 to 726.55 ps`` and ``FAIL: 352 faults in 352 delay tables``
