@@ -139,6 +139,6 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) check-handoff
+	$(MAKE) -j 6 check-handoff
 
 FORCE:
