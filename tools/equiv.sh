@@ -34,7 +34,7 @@ lib_args=()
 for file in in/lib/*.lib; do
   lib_args+=(--lib "$file")
 done
-gatesyn ref --top kochab_gmd "${lib_args[@]}" --all-boxes --remove-port scan_out --findings in/reference.findings -o in/reference.v "${rtl[@]}"
+gatesyn ref --top kochab_gmd ${EQUIV_DEFINES:-} "${lib_args[@]}" --all-boxes --remove-port scan_out --findings in/reference.findings -o in/reference.v "${rtl[@]}"
 tclsh "$tools/remove_port.tcl" "$synthesized" in/netlist.v scan_out
 cp -r "$stages" in/stages
 cp "$tools/equiv_rtl.yaml" job.yaml

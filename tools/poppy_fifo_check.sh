@@ -4,7 +4,7 @@
 # and failing the run on a pop of the empty queue after reset
 set -uo pipefail
 
-work=build/fifo_check
+work=${BUILD:-build}/fifo_check
 mkdir -p $work
 
 run() {

@@ -35,7 +35,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $top {*}$rtl_files
+# a configuration's defines, such as its lane count
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # the root mux, the group gates and the phase counter's clear flops are written as cells and must stay as written
