@@ -1,7 +1,15 @@
 THREADS ?= 8
 TOP = kochab_gmd
-CONFIG = signoff/$(TOP).toml
 PYTHON ?= python3
+
+# configuration: the released block, or NAME=kochab_gmd_x4 for the four-lane derivative, whose
+# make include gives its own design file, build folder and flow settings
+NAME ?= kochab_gmd
+CONFIG = signoff/$(NAME).toml
+DESIGN_JSON = design.json
+BUILD = build
+FLOW_SETTINGS =
+-include flow/$(NAME).mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
@@ -10,8 +18,10 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 
-# sources in the order that design.json gives
-RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# sources in the order that the design file gives, and its defines
+RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DEFINES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+export DESIGN_JSON BUILD FLOW_SETTINGS
 
 # A stamp holds the hash of its inputs' content and is rewritten only when that changes,
 # so a stage reruns after an edit and not after a checkout or a touch.
@@ -22,22 +32,22 @@ define STAMP
 endef
 
 # synthesis
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC = constraints/$(TOP)_flow.sdc
 
-$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(wildcard design.json) $(RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(DESIGN_JSON) $(RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 $(SYNTH_DIR)/inputs.sha256: STAMP_WORDS = $(SYNTH) $(TOP)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(STAMP)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH) $(TOP) $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_DEFINES="$(DEFINES)" $(SYNTH) $(TOP) $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 synth: $(NETLIST)
 
 # place and route
-FLOW_FINAL = build/final/$(TOP).def build/final/$(TOP).gds build/final/$(TOP).v
+FLOW_FINAL = $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v
 -include flow/flow.mk
 
 # views for integration and their read-backs
@@ -46,29 +56,29 @@ include flow/handoff.mk
 flow: $(FLOW_FINAL)
 
 # the last netlist of the flow against the RTL, by way of the synthesized netlist
-EQUIV_NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) $(NETLIST))
+EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(NETLIST))
 
 equiv: $(EQUIV_NETLIST) $(NETLIST)
-	$(EQUIV) $(EQUIV_NETLIST) $(NETLIST) $(SYNTH_DIR)/stages build/equiv $(RTL) 2>&1 | tee build/equiv.log
+	EQUIV_DEFINES="$(addprefix -D ,$(DEFINES))" $(EQUIV) $(EQUIV_NETLIST) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(BUILD)/equiv.log
 
 # sign-off's power files, one for each workload, hold the grid's feed points and each SRAM kind's
 # power, which is the specification's figure at one access a cycle scaled by the busiest
 # instance's access rate inside the workload's power window
-POWER_FILES = signoff/$(TOP)_power_func.toml signoff/$(TOP)_power_shift.toml
-RATES_DIR = build/sram_rates
+POWER_FILES = signoff/$(NAME)_power_func.toml signoff/$(NAME)_power_shift.toml
+RATES_DIR = $(BUILD)/sram_rates
 
 sram-rates:
 	$(SRAM_RATES) $(RATES_DIR) workload shift
 
 power-sources: $(FLOW_DIR)/pdn/$(TOP).odb sram-rates
 	for mode in func shift; do \
-	  $(PYTHON) scripts/power_files.py $(FLOW_DIR)/pdn/power_sources.toml $(RATES_DIR) $$mode signoff/$(TOP)_power_$$mode.toml; \
+	  $(PYTHON) scripts/power_files.py $(FLOW_DIR)/pdn/power_sources.toml $(RATES_DIR) $$mode signoff/$(NAME)_power_$$mode.toml; \
 	done
 
 check-power-sources: $(FLOW_DIR)/pdn/$(TOP).odb sram-rates
 	for mode in func shift; do \
 	  $(PYTHON) scripts/power_files.py $(FLOW_DIR)/pdn/power_sources.toml $(RATES_DIR) $$mode $(RATES_DIR)/power_$$mode.toml; \
-	  cmp $(RATES_DIR)/power_$$mode.toml signoff/$(TOP)_power_$$mode.toml; \
+	  cmp $(RATES_DIR)/power_$$mode.toml signoff/$(NAME)_power_$$mode.toml; \
 	done
 
 # the shift run with the macros' enables left ungated in shift must fail the idle assertion
@@ -77,7 +87,7 @@ sram-rates-damaged:
 	mkdir -p $(RATES_DIR)/damaged
 	sed 's/\.ce_in(enable \& ~hold)/.ce_in(enable)/' rtl/gmd_sram_256x64.sv > $(RATES_DIR)/damaged/gmd_sram_256x64.sv
 	! cmp -s rtl/gmd_sram_256x64.sv $(RATES_DIR)/damaged/gmd_sram_256x64.sv
-	sed 's#rtl/gmd_sram_256x64.sv#$(RATES_DIR)/damaged/gmd_sram_256x64.sv#' design.json > $(RATES_DIR)/damaged/design.json
+	sed 's#rtl/gmd_sram_256x64.sv#$(RATES_DIR)/damaged/gmd_sram_256x64.sv#' $(DESIGN_JSON) > $(RATES_DIR)/damaged/design.json
 	if DESIGN_JSON=$(RATES_DIR)/damaged/design.json $(SRAM_RATES) $(RATES_DIR)/damaged shift; then \
 	  echo "the idle assertion passed with ungated enables"; exit 1; \
 	fi
@@ -96,9 +106,9 @@ sram-views: $(SRAM_VIEWS)
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench: $(SRAM_VIEWS)
-	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_ci
+	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_ci
 
-EARLY_DESIGN ?= $(firstword $(wildcard build/flow/place/$(TOP).def) $(NETLIST))
+EARLY_DESIGN ?= $(firstword $(wildcard $(BUILD)/flow/place/$(TOP).def) $(NETLIST))
 
 early: $(EARLY_DESIGN) $(SRAM_VIEWS)
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_DESIGN)
@@ -124,7 +134,7 @@ bench-sim:
 signoff: flow $(SRAM_VIEWS)
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(THREADS) --out build/signoff_shift || status=1; \
+	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(THREADS) --out $(BUILD)/signoff_shift || status=1; \
 	for check in xcheck check-floorplan check-clocks check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -140,5 +150,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) -j 6 check-handoff
+
+# the four-lane derivative's targets, each run in its own build folder
+x4-%: FORCE
+	$(MAKE) NAME=kochab_gmd_x4 $*
 
 FORCE:

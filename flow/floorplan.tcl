@@ -1,9 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# Standard-cell area of the netlist frozen at RTL freeze (commit 528bb8a), held fixed
-# so that the outline stays 381.24 x 190.62 um (the die-area goal of the limits):
-# a later netlist does not move the outline.
-set cell_area 13259.4
+set cell_area $outline_cell_area
 set utilization 0.62
 set tap_share [expr {0.108 / $tap_distance}]
 set row_height 0.27

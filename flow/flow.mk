@@ -1,5 +1,5 @@
-FLOW_DIR = build/flow
-FINAL_DIR = build/final
+FLOW_DIR = $(BUILD)/flow
+FINAL_DIR = $(BUILD)/final
 # the simulation of the chains may use fewer threads than the layout, whose results follow THREADS
 SIM_THREADS ?= 4
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -26,7 +26,7 @@ define check_constraints
 endef
 
 # floorplan, scan flops and grid
-$(FLOW_DIR)/floorplan.sha256: STAMP_INPUTS = $(NETLIST) $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
+$(FLOW_DIR)/floorplan.sha256: STAMP_INPUTS = $(NETLIST) $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 $(FLOW_DIR)/floorplan.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
 	$(STAMP)
@@ -36,7 +36,7 @@ $(FLOW_DIR)/pdn/$(TOP).odb: $(FLOW_DIR)/floorplan.sha256
 	$(call check_constraints,floorplan)
 
 # placement, scan chains, repair and early power grid check
-$(FLOW_DIR)/place.sha256: STAMP_INPUTS = $(FLOW_DIR)/pdn/$(TOP).odb $(FLOW_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/ir_early.tcl
+$(FLOW_DIR)/place.sha256: STAMP_INPUTS = $(FLOW_DIR)/pdn/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/ir_early.tcl
 $(FLOW_DIR)/place.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn/$(TOP).odb FORCE
 	$(STAMP)
@@ -47,7 +47,7 @@ $(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/place.sha256
 	$(call check_constraints,place_repair)
 
 # clock tree
-$(FLOW_DIR)/cts.sha256: STAMP_INPUTS = $(FLOW_DIR)/place/$(TOP).odb $(FLOW_SDC) flow/settings.tcl flow/cts.tcl flow/ir_early.tcl
+$(FLOW_DIR)/cts.sha256: STAMP_INPUTS = $(FLOW_DIR)/place/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/cts.tcl flow/ir_early.tcl
 $(FLOW_DIR)/cts.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place/$(TOP).odb FORCE
 	$(STAMP)
@@ -57,7 +57,7 @@ $(FLOW_DIR)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sha256
 	$(call run_scripts,ir_early,IR_STAGE=cts,_cts)
 
 # routing
-$(FLOW_DIR)/route.sha256: STAMP_INPUTS = $(FLOW_DIR)/cts/$(TOP).odb $(FLOW_SDC) flow/settings.tcl flow/route.tcl
+$(FLOW_DIR)/route.sha256: STAMP_INPUTS = $(FLOW_DIR)/cts/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/route.tcl
 $(FLOW_DIR)/route.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts/$(TOP).odb FORCE
 	$(STAMP)
@@ -66,7 +66,7 @@ $(FLOW_DIR)/route/$(TOP).odb: $(FLOW_DIR)/route.sha256
 	$(call run_scripts,route)
 
 # routed repair
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard signoff/pending) flow/settings.tcl flow/eco.tcl
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard signoff/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl
 $(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
 	$(STAMP)
@@ -80,7 +80,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(VIEW_SDC) flow/settings.tcl flow/final.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
+$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(VIEW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/final.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
 $(FLOW_DIR)/final.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(KLAYOUT) $(OPENROAD)
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/eco/$(TOP).odb FORCE
 	$(STAMP)
@@ -131,10 +131,10 @@ check-cells: $(FINAL_DIR)/$(TOP).def scripts/check_cells.tcl
 
 # every chain flushed on the final netlist
 scan-shift: $(FINAL_DIR)/$(TOP).v
-	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/scan_shift.tcl $< $(FINAL_DIR)/$(TOP).chains build/scan_shift $(SIM_THREADS)
+	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/scan_shift.tcl $< $(FINAL_DIR)/$(TOP).chains $(BUILD)/scan_shift $(SIM_THREADS)
 
 # the flush must fail on a copy of the netlist with one macro enabled in shift
-SHIFT_DAMAGED = build/scan_shift_damaged
+SHIFT_DAMAGED = $(BUILD)/scan_shift_damaged
 
 scan-shift-damaged: $(FINAL_DIR)/$(TOP).v
 	mkdir -p $(SHIFT_DAMAGED)
@@ -147,7 +147,7 @@ scan-shift-damaged: $(FINAL_DIR)/$(TOP).v
 	grep -m 2 '^macros:' $(SHIFT_DAMAGED)/run.log
 
 # what each hold buffer serves, and which sinks set each group's skew, on the final layout
-TRACE_DIR = build/trace
+TRACE_DIR = $(BUILD)/trace
 TRACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl \
   TRACE_DB=$(FINAL_DIR)/$(TOP).odb
 

@@ -1,6 +1,6 @@
 # views for integration
 HANDOFF_FROM ?= $(FINAL_DIR)
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow fast

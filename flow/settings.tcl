@@ -11,6 +11,12 @@ set threshold_flavors {R L SL}
 set lib_groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set corner_process {slow SS fast FF}
 
+# outline
+# Standard-cell area of the netlist frozen at RTL freeze (commit 528bb8a), held fixed
+# so that the outline stays 381.24 x 190.62 um (the die-area goal of the limits):
+# a later netlist does not move the outline.
+set outline_cell_area 13259.4
+
 # cells kept out of repair
 # the half-height-drive cells stay out, but the HB delay cells among them are freed for hold
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* ICGx*DC*}
@@ -80,4 +86,9 @@ proc write_stage {stage} {
 proc set_layer_values {} {
   global platform
   source $platform/setRC.tcl
+}
+
+# a derivative's own settings, read last so that they replace these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }
