@@ -190,6 +190,12 @@ unset_disable_timing -from B1 -to Y $root_mux
 unset_disable_timing -from A2 -to Y $root_mux
 unset_disable_timing -from B2 -to Y $root_mux
 
+# tree evening
+if {$clock_tree_evening} {
+  repair_clock_tree -max_skew $clock_skew_bound
+  detailed_placement
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

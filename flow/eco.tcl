@@ -81,7 +81,7 @@ if {[file exists $build/reports/eco_drc.rpt] && [regexp {violation type} [read [
   error "the routed repair left router violations"
 }
 foreach {kind slack} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
-  if {$slack < 0 && ![regexp -line "^kochab_gmd:slack:$kind" $pending]} {
+  if {$slack < 0 && ![regexp -line "^${config_name}:slack:$kind" $pending]} {
     error "$kind slack $slack ps after the routed repair, and signoff/pending lists no $kind miss"
   }
 }

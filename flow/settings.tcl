@@ -1,4 +1,5 @@
 set design kochab_gmd
+set config_name kochab_gmd
 set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
@@ -48,6 +49,7 @@ set port_clock_delay 60.0
 set port_clock_window 12.0
 set port_cluster_size 16
 set clock_skew_bound 30
+set clock_tree_evening 0
 
 proc read_libraries {} {
   global lib_dir threshold_flavors lib_groups corner_process macro_masters dont_use
