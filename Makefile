@@ -9,12 +9,13 @@ CONFIG = signoff/$(NAME).toml
 DESIGN_JSON = design.json
 BUILD = build
 FLOW_SETTINGS =
+SIGNOFF_CORES = $(THREADS)
 -include flow/$(NAME).mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DEFAULT_GOAL = synth
-.PHONY: synth equiv bench bench-sim warp-cases fifo-check early flow xcheck signoff ci power-sources check-power-sources sram-rates sram-rates-damaged sram-views FORCE
+.PHONY: synth equiv bench bench-sim warp-cases fifo-check early flow xcheck signoff ci ci-released ci-derivative ci-configuration power-sources check-power-sources sram-rates sram-rates-damaged sram-views FORCE
 
 include tools/tools.mk
 
@@ -133,23 +134,34 @@ bench-sim:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: flow $(SRAM_VIEWS)
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(THREADS) --out $(BUILD)/signoff_shift || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_shift || status=1; \
 	for check in xcheck check-floorplan check-clocks check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# each step is a fresh make, so that it sees the files of the step before
+# the two configurations side by side, each step a fresh make, so that it sees the files of the
+# step before; the released block then reads back its hand-off views
 ci:
 	$(MAKE) warp-cases
+	$(MAKE) fifo-check
+	$(MAKE) sram-views
+	$(MAKE) -j 2 ci-released ci-derivative
+	$(MAKE) -j 6 check-handoff
+
+ci-released:
+	$(MAKE) ci-configuration
+
+ci-derivative:
+	$(MAKE) NAME=kochab_gmd_x4 ci-configuration
+
+ci-configuration:
 	$(MAKE) bench
 	$(MAKE) bench-sim
-	$(MAKE) fifo-check
 	$(MAKE) flow
 	$(MAKE) check-power-sources
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) -j 6 check-handoff
 
 # the four-lane derivative's targets, each run in its own build folder
 x4-%: FORCE
