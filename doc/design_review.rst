@@ -9,6 +9,8 @@ Items R18 to R22 come from a reading of the design that passed sign-off 6 agains
 
 Items R23 to R27 come from a reading of release 1.0 against the requirements. Each is covered on the design of sign-off 8, whose layout equals that of sign-off 7.
 
+Items X1 to X6 come from a reading of the four-lane derivative's plan against the requirements, the original plan and the released block's measured figures. They are covered on the derivative's first full pass (``runs/x4_first_pass.rst``), except X6, whose views are built in the derivative's next step.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -153,3 +155,33 @@ Items R23 to R27 come from a reading of release 1.0 against the requirements. Ea
      - minor
      - Traced, not changed. The window banks take their clock through 30 to 210 um of wire from a tap on group 1's tree, which the rebuilt tree made 45 to 105 ps long, so the banks no longer lead the registers that write them and 2,158 hold buffers sit on their inputs. The same wires load the tree branch that carries group 1's latest registers. Three flow changes that moved the bank clocks or the tree-stage hold repair were built and each was worse or no better, so none was kept (``runs/signoff_8.rst``).
      - ``make trace-clocks`` on the layout of sign-off 8; ``runs/signoff_8.rst``
+   * - X1
+     - With only ``LANES`` changed, the fetch's one row register (3 x 120 flops) drives all four lanes, 1,440 sink pins, and window 0's rows travel up to about 230 um to the far lanes. Neither synthesis nor the router duplicates flops.
+     - serious
+     - The stage was budgeted and judged at the first placement, with a copy of the row register for each lane pair ready to be generated for more than two lanes if it missed. It met with room (+190.4 ps out of the register, +80.8 ps into it, SS, estimated wires), so the RTL is the released RTL at four lanes.
+     - slack of the broadcast stage at placement and in the derivative's sign-off run; equivalence and the bench at four lanes
+   * - X2
+     - The derivative's mutants and coverage ran only in its whole sign-off run, so a landing could miss them.
+     - serious
+     - ``make ci`` runs the derivative's lock, design, bench, mutants and coverage, four-state bench, flow, power files, equivalence, early check and floorplan check beside the released block's. Two mutants survive at four lanes only, a column bit of lane 2 that the fetch always sets and a kind match of lane 3 whose extra writes are always overwritten, and neither can change a port (README, weaknesses).
+     - ``make ci`` (``.ci/run``) on the landing that adds the derivative
+   * - X3
+     - The bench opened the shift power window after 4 x 1,199 ``scan_clk`` periods. At four lanes the chains hold 1,352 flops, so the last flops of every chain still held their load-time state when the window opened.
+     - serious
+     - The bench takes the longest chain from the lane count (Power workloads in the specification). At two lanes the window and every bench figure are unchanged.
+     - shift window figures of both configurations (12022 to 24032 ns at two lanes, 13552 to 27092 ns and 5,416 edges at four); the released block's record check
+   * - X4
+     - The plan counted a bank access rate of 0.71 a cycle at four lanes, which gave 140 mW and a drop of about 2.5%. The fetch reads one row of every window on 15 of 16 cycles whatever the lane count, each row on 3 of 8 banks.
+     - minor
+     - ``make sram-rates`` at four lanes counts 0.3613 accesses a cycle at the busiest bank, and the derivative's power files take 1.265 mW a bank from it. The released grid is kept, because the early drop at placement rose only 13% over the released block's.
+     - ``make x4-sram-rates`` and ``make x4-power-sources``; early drop at placement; power and drop in both workloads in the derivative's sign-off run
+   * - X5
+     - The plan counted 999 registers a lane, 21,184 scan flops and chains of 1,324.
+     - minor
+     - The synthesized netlist has 1,222 more registers for each further lane and the layout 21,626 scan flops in chains of 1,351 to 1,352. The chain file, the floorplan check, the scan shift simulation and the bench's shift window follow the derivative's own chains.
+     - ``make x4-check-floorplan``, ``make x4-scan-shift`` and the bench run ``shift`` at four lanes
+   * - X6
+     - Only GDS, LEF, Liberty and netlist were to carry the name ``kochab_gmd_x4``, so the two blocks' SDC files would clash and the derivative's SPEF would name another design than its netlist.
+     - minor
+     - Every hand-off view of the derivative is to carry ``kochab_gmd_x4``, renamed after sign-off and equivalence. Not built yet, because the derivative's hand-off follows its closure.
+     - not yet covered; the derivative's ``make check-handoff`` is to time the renamed views

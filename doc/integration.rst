@@ -152,7 +152,7 @@ The chain file (``kochab_gmd.chains``) is text, one record a line, with ``#`` st
 In shift, ``scan_mode`` and ``scan_en`` are high and every SRAM enable is held low. In capture, ``scan_mode`` is high, ``scan_en`` is low, ``clk`` runs at speed and every functional clock gate is open. ``clk`` and ``scan_clk`` pass the root clock mux, which switches on ``scan_mode`` and ``scan_en`` together, so the test controller must sequence a pattern as follows:
 
 #. Stop ``clk``, then raise ``scan_mode`` and ``scan_en`` with both clocks stopped.
-#. Shift with ``scan_clk`` at up to 400 MHz (2.5 ns). A chain of L flops loads in 4L edges, since each group shifts on every fourth edge, and the longest chain has 1,199 flops.
+#. Shift with ``scan_clk`` at up to 400 MHz (2.5 ns). A chain of L flops loads in 4L edges, since each group shifts on every fourth edge, and the longest chain has 1,199 flops (1,352 in the four-lane derivative).
 #. Stop ``scan_clk`` and lower ``scan_en``, which also clears the phase counter.
 #. Capture with the functional clock: pulse ``clk`` at speed (667 ps) for the launch and capture edges, then stop it.
 #. Raise ``scan_en`` with both clocks stopped and shift the response out while the next pattern shifts in.

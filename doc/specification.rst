@@ -25,7 +25,7 @@ clock and reset             ``gmd_clock_control``,  root clock mux, scan group g
                             ``gmd_reset_sync``      reset synchronizer and tree
 ==========================  ======================  ====================================================
 
-The lane count is ``LANES`` in package ``kochab_pkg``, from 2 to 5. SRAMs, clock gates, the clock mux and the synchronizer sit behind the wrappers ``gmd_sram_256x64``, ``gmd_sram_2048x39``, ``gmd_clock_gate``, ``gmd_clock_mux`` and ``gmd_sync``.
+The lane count is ``LANES`` in package ``kochab_pkg``, from 2 to 5. It is 2 unless the define ``GMD_LANES`` sets it, which only the four-lane derivative's design file does (Four-lane derivative below). SRAMs, clock gates, the clock mux and the synchronizer sit behind the wrappers ``gmd_sram_256x64``, ``gmd_sram_2048x39``, ``gmd_clock_gate``, ``gmd_clock_mux`` and ``gmd_sync``.
 
 RTL freeze
 ----------
@@ -374,7 +374,7 @@ Power and static drop are judged on two runs of the testbench, each inside a win
      - from the end of the first chain load to 4,804 ``scan_clk`` periods later (``shift_window_start_ns``, ``shift_window_end_ns``)
      - 4,804 shifts, 12.01 us
 
-The functional window is the block phase at the full rate, with egress never held. Configuration, the vector load, the three fit passes and the first reference fill lie before it. In the shift window ``clk`` is stopped, ``scan_mode`` and ``scan_en`` are high, and all 16 chains shift random data at 400 MHz, the four groups in turn. It opens once 4,796 ``scan_clk`` periods have passed, which is 1,199 shifts of every chain, the length of the longest, so every scan flop toggles at random fill throughout the window. The port checks of the shift run come after the window.
+The functional window is the block phase at the full rate, with egress never held. Configuration, the vector load, the three fit passes and the first reference fill lie before it. In the shift window ``clk`` is stopped, ``scan_mode`` and ``scan_en`` are high, and all 16 chains shift random data at 400 MHz, the four groups in turn. It opens once 4,796 ``scan_clk`` periods have passed, which is 1,199 shifts of every chain, the length of the longest, so every scan flop toggles at random fill throughout the window. The bench takes the longest chain from the lane count, as ceil(F / 16) for F = 16 x 1,199 + 1,222 x (``LANES`` - 2) scan flops, because 1,222 scan flops come with each further lane (1,352 at four lanes). The port checks of the shift run come after the window.
 
 The kit's SRAM views carry placeholder energy tables, which sign-off's views leave out, so each macro's power is added as a fixed figure for its kind. That figure is the estimate at one access a cycle (3.5 mW for a 256x64 bank, 5 mW for a 2048x39 strip) times the access rate of the busiest instance of the kind inside the window. ``make sram-rates`` counts every macro's reads and writes in the simulator, with a counter bound to each macro model, and ``make power-sources`` writes both power files from the busiest rates. The counter also asserts that no macro is enabled on any of its clock edges in the shift window, and ``make sram-rates-damaged`` shows that assertion firing when the banks' enables are not gated in shift. ``make scan-shift`` checks the same on the final netlist while the chains are flushed.
 
@@ -416,3 +416,47 @@ On the layout of sign-off 8 the tap works as intended for the vector-store strip
 The port budgets count from the mean clock arrival at the registers, and a register at a port must lie within 5% of the period of that mean. The ingress column at the west edge sits at the far end of its group's tree, so after the tree the port registers more than 12 ps off the mean are regrouped in clusters of up to 16, each with a buffer of its own fed from the tree net whose arrival brings the cluster nearest the mean.
 
 Each group's tree is held to its own bounds, because the groups shift a quarter of a group period apart and launch into each other only through the chains' stitches and the functional paths. Inside a group the registers' clock arrivals may spread by at most 10% of the ``clk`` period (66.7 ps) at either corner, and the mean arrivals of the four groups may differ by at most 5% of the period (33.4 ps), the same window as the port registers, since the port budgets count from one mean over all groups. The SRAM clock pins run early by design and are left out of both figures. The band of each group may hold cells at a density of at most 70% outside the macros, which is the placement's 60% target density plus the 10 points that the tree and timing repair may add. ``make check-clocks`` measures all three on the routed layout.
+
+Four-lane derivative
+--------------------
+
+The derivative ``kochab_gmd_x4`` is the same RTL with ``LANES`` = 4, for one 3840x2160 stream at 120 frames a second. Its design file ``designs/kochab_gmd_x4.json`` gives the define ``GMD_LANES=4`` to the RTL and the bench, and ``make x4-TARGET`` runs any target for it with that design file, the build folder ``build/x4`` and the settings ``flow/kochab_gmd_x4.tcl``, which ``flow/settings.tcl`` reads last. Its sign-off configuration is ``signoff/kochab_gmd_x4.toml``. Ports, clocks, modes, scan groups, macros and targets are those of the released block. Its RTL is frozen as the released RTL at four lanes, with no change, because the broadcast stage met its timing at the first placement (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released block
+     - Derivative
+   * - block interval
+     - 192 cycles
+     - 96 cycles
+   * - latency bound, worst latency in the bench
+     - 216 cycles, 213
+     - 120 cycles, 117
+   * - synthesized cells, registers
+     - 86,876, 19,189
+     - 101,815, 21,633
+   * - standard-cell area of the synthesized netlist
+     - 13,259 um2 (frozen netlist)
+     - 15,273.6 um2
+   * - core, die
+     - 376.92 x 188.46 um, 381.24 x 190.62 um
+     - 385.56 x 192.78 um, 389.88 x 194.94 um (76,003 um2)
+   * - bumps
+     - 8 columns by 4 rows
+     - 8 columns by 4 rows
+   * - scan flops, chains
+     - 19,182 in 16 chains of 1,198 to 1,199
+     - 21,626 in 16 chains of 1,351 to 1,352
+   * - busiest bank, functional window
+     - 0.3569 accesses a cycle, 1.249 mW
+     - 0.3613 accesses a cycle, 1.265 mW
+
+The outline is derived as the released block's, from the derivative's synthesized cell area, the same 30,402 um2 of macro outlines and taps at a starting utilization of 62%, which gives a 2:1 core of 385.56 x 192.78 um and a die of 389.88 x 194.94 um. The settings hold the cell area at 15,273.6 um2, so a later netlist does not move the outline. The floorplan scripts are the released block's. The strips stand at the west end, the banks in two rows in facing pairs, and the lanes are left to the timing-driven placer, as in the released block. It puts all four in the middle band under window 2's banks and the west part of the east end (x 281 to 379 um for 80% of their cells), beside the fetch (x 226 to 297 um), rather than as two pairs under windows 1 and 2, which no constraint asks for while the broadcast meets timing.
+
+The fetch's row register (three rows of 120 bits) drives all four lanes, 1,440 sink pins. At the first placement, at the slow corner with estimated wires and ideal clocks, the worst path from the row register into a lane has +190.4 ps of slack and the worst path into the row register +80.8 ps, so no copy of the register for each lane pair is needed.
+
+The released power grid and bump pitch are kept. The flow's own drop analysis at placement, with every net at a tenth of the clock rate and the specification's SRAM power, gives 1.80% on VDD and 2.01% on VSS, against 1.65% and 1.78% for the released block on the same estimate, whose sign-off drop at the functional workload was 1.43% and 1.57%. The rise of 13% on the estimate leaves the derivative under the 2.4% limit, so no strap was added over the lane band, where the broadcast needs the tracks.
+
+The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The SRAM clock taps are those of the released block. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
