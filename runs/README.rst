@@ -216,3 +216,53 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,794
      - ``signoff_8.rst``
+   * - four lanes, first route with the released tree
+     - 18666cb
+     - routed, ECO stopped on setup
+     - -13.8 (after ECO)
+     - -
+     - +9.2
+     - 0
+     - 0
+     - -
+     - ``x4_first_pass.rst``
+   * - four lanes, tree evened out
+     - b546940
+     - routed, after ECO
+     - +14.3 (after ECO)
+     - 0.00
+     - +6.6
+     - 0
+     - 0
+     - 18,302
+     - ``x4_first_pass.rst``
+   * - trial, four lanes, bank clocks planned before evening
+     - b546940, changed as named
+     - routed, ECO stopped on setup
+     - -0.8
+     - -
+     - +9.4
+     - 0
+     - 0
+     - -
+     - ``x4_first_pass.rst``
+   * - trial, four lanes, bank clocks planned after evening
+     - b546940, changed as named
+     - routed, ECO stopped on setup
+     - -18.7
+     - -
+     - +9.2
+     - 0
+     - 0
+     - -
+     - ``x4_first_pass.rst``
+   * - four lanes, first whole sign-off, from a clean clone
+     - 4df86b9
+     - whole sign-off, SIGNOFF PASS
+     - +9.0
+     - 0.00
+     - +6.5
+     - 0
+     - 0
+     - 18,302
+     - ``x4_first_pass.rst``
