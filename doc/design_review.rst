@@ -159,29 +159,29 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
      - With only ``LANES`` changed, the fetch's one row register (3 x 120 flops) drives all four lanes, 1,440 sink pins, and window 0's rows travel up to about 230 um to the far lanes. Neither synthesis nor the router duplicates flops.
      - serious
      - The stage was budgeted and judged at the first placement, with a copy of the row register for each lane pair ready to be generated for more than two lanes if it missed. It met with room (+190.4 ps out of the register, +80.8 ps into it, SS, estimated wires), so the RTL is the released RTL at four lanes.
-     - slack of the broadcast stage at placement and in the derivative's sign-off run; equivalence and the bench at four lanes
+     - ``make x4-broadcast-slack`` on the placed layout of commit 4df86b9; sign-off slack, equivalence, bench and gate simulation in ``make x4-signoff`` on commit 4df86b9 (``runs/x4_first_pass.rst``)
    * - X2
      - The derivative's mutants and coverage ran only in its whole sign-off run, so a landing could miss them.
      - serious
      - ``make ci`` runs the derivative's lock, design, bench, mutants and coverage, four-state bench, flow, power files, equivalence, early check and floorplan check beside the released block's. Two mutants survive at four lanes only, a column bit of lane 2 that the fetch always sets and a kind match of lane 3 whose extra writes are always overwritten, and neither can change a port (README, weaknesses).
-     - ``make ci`` (``.ci/run``) on the landing that adds the derivative
+     - ``.ci/run`` from a fresh clone of commit 0350f80 (both configurations, passed); mutants in ``make x4-signoff`` on commit 4df86b9
    * - X3
      - The bench opened the shift power window after 4 x 1,199 ``scan_clk`` periods. At four lanes the chains hold 1,352 flops, so the last flops of every chain still held their load-time state when the window opened.
      - serious
      - The bench takes the longest chain from the lane count (Power workloads in the specification). At two lanes the window and every bench figure are unchanged.
-     - shift window figures of both configurations (12022 to 24032 ns at two lanes, 13552 to 27092 ns and 5,416 edges at four); the released block's record check
+     - bench run ``shift`` in ``make bench`` and ``make x4-bench`` (12022 to 24032 ns at two lanes, equal to the released block's recorded figures, and 13552 to 27092 ns over 5,416 edges at four), both in ``.ci/run`` on commit 0350f80; shift power in ``make x4-signoff`` on commit 4df86b9
    * - X4
      - The plan counted a bank access rate of 0.71 a cycle at four lanes, which gave 140 mW and a drop of about 2.5%. The fetch reads one row of every window on 15 of 16 cycles whatever the lane count, each row on 3 of 8 banks.
      - minor
      - ``make sram-rates`` at four lanes counts 0.3613 accesses a cycle at the busiest bank, and the derivative's power files take 1.265 mW a bank from it. The released grid is kept, because the early drop at placement rose only 13% over the released block's.
-     - ``make x4-sram-rates`` and ``make x4-power-sources``; early drop at placement; power and drop in both workloads in the derivative's sign-off run
+     - ``make x4-power-sources`` (commit 1721147) and ``make check-power-sources`` for the derivative in ``.ci/run`` on commit 0350f80; early drop at placement and power and drop in both workloads in ``make x4-signoff`` on commit 4df86b9
    * - X5
      - The plan counted 999 registers a lane, 21,184 scan flops and chains of 1,324.
      - minor
      - The synthesized netlist has 1,222 more registers for each further lane and the layout 21,626 scan flops in chains of 1,351 to 1,352. The chain file, the floorplan check, the scan shift simulation and the bench's shift window follow the derivative's own chains.
-     - ``make x4-check-floorplan``, ``make x4-scan-shift`` and the bench run ``shift`` at four lanes
+     - floorplan and scan check and scan shift simulation in ``make x4-signoff`` on commit 4df86b9; ``make x4-check-floorplan`` in ``.ci/run`` on commit 0350f80
    * - X6
      - Only GDS, LEF, Liberty and netlist were to carry the name ``kochab_gmd_x4``, so the two blocks' SDC files would clash and the derivative's SPEF would name another design than its netlist.
      - minor
      - Every hand-off view of the derivative is to carry ``kochab_gmd_x4``, renamed after sign-off and equivalence. Not built yet, because the derivative's hand-off follows its closure.
-     - not yet covered; the derivative's ``make check-handoff`` is to time the renamed views
+     - none yet, open: the derivative has no hand-off views, and its ``make check-handoff`` on the renamed views is the planned cover (README, open items)

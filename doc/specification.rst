@@ -453,10 +453,12 @@ The derivative ``kochab_gmd_x4`` is the same RTL with ``LANES`` = 4, for one 384
      - 0.3569 accesses a cycle, 1.249 mW
      - 0.3613 accesses a cycle, 1.265 mW
 
-The outline is derived as the released block's, from the derivative's synthesized cell area, the same 30,402 um2 of macro outlines and taps at a starting utilization of 62%, which gives a 2:1 core of 385.56 x 192.78 um and a die of 389.88 x 194.94 um. The settings hold the cell area at 15,273.6 um2, so a later netlist does not move the outline. The floorplan scripts are the released block's. The strips stand at the west end, the banks in two rows in facing pairs, and the lanes are left to the timing-driven placer, as in the released block. It puts all four in the middle band under window 2's banks and the west part of the east end (x 281 to 379 um for 80% of their cells), beside the fetch (x 226 to 297 um), rather than as two pairs under windows 1 and 2, which no constraint asks for while the broadcast meets timing.
+The derivative's figures come from its synthesis and layout at commit 4df86b9 (``make x4-signoff`` from a clean clone, ``runs/x4_first_pass.rst``), the released block's from sign-off 8, the scan flop counts from the chain stitching of each layout and the bank rates from ``make sram-rates`` and ``make x4-sram-rates``.
 
-The fetch's row register (three rows of 120 bits) drives all four lanes, 1,440 sink pins. At the first placement, at the slow corner with estimated wires and ideal clocks, the worst path from the row register into a lane has +190.4 ps of slack and the worst path into the row register +80.8 ps, so no copy of the register for each lane pair is needed.
+The outline is derived as the released block's, from the derivative's synthesized cell area, the same 30,402 um2 of macro outlines and taps at a starting utilization of 62%, which gives a 2:1 core of 385.56 x 192.78 um and a die of 389.88 x 194.94 um. The settings hold the cell area at 15,273.6 um2, so a later netlist does not move the outline. The floorplan scripts are the released block's. The strips stand at the west end, the banks in two rows in facing pairs, and the lanes are left to the timing-driven placer, as in the released block. It puts all four in the middle band under window 2's banks and the west part of the east end (x 281 to 379 um for 80% of their registers), beside the fetch (x 226 to 297 um), rather than as two pairs under windows 1 and 2, which no constraint asks for while the broadcast meets timing.
 
-The released power grid and bump pitch are kept. The flow's own drop analysis at placement, with every net at a tenth of the clock rate and the specification's SRAM power, gives 1.80% on VDD and 2.01% on VSS, against 1.65% and 1.78% for the released block on the same estimate, whose sign-off drop at the functional workload was 1.43% and 1.57%. The rise of 13% on the estimate leaves the derivative under the 2.4% limit, so no strap was added over the lane band, where the broadcast needs the tracks.
+The fetch's row register (three rows of 120 bits) drives all four lanes, 1,440 sink pins. At the first placement, at the slow corner with estimated wires and ideal clocks, the worst path from the row register into a lane has +190.4 ps of slack and the worst path into the row register +80.8 ps, so no copy of the register for each lane pair is needed. ``make x4-broadcast-slack`` reports both paths and where the lanes lie, and gave these figures on the placed layout of commit 4df86b9.
 
-The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The SRAM clock taps are those of the released block. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
+The released power grid and bump pitch are kept. The flow's own drop analysis at placement, with every net at a tenth of the clock rate and the specification's SRAM power, gives 1.80% on VDD and 2.01% on VSS on the placed layout of commit 4df86b9, against 1.65% and 1.78% for the released block on the same estimate, whose sign-off drop at the functional workload was 1.43% and 1.57%. The rise of 13% on the estimate leaves the derivative under the 2.4% limit, so no strap was added over the lane band, where the broadcast needs the tracks.
+
+The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass (commit 18666cb) left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The SRAM clock taps are those of the released block. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.

@@ -104,7 +104,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks
+.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks broadcast-slack
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -145,6 +145,11 @@ scan-shift-damaged: $(FINAL_DIR)/$(TOP).v
 	  echo "the flush passed with a macro enabled in shift"; exit 1; \
 	fi
 	grep -m 2 '^macros:' $(SHIFT_DAMAGED)/run.log
+
+# slack of the fetch's row register, which feeds every lane, and where the lanes lie, on the placed design
+broadcast-slack: $(FLOW_DIR)/place/$(TOP).odb scripts/broadcast_slack.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR) scripts/broadcast_slack.tcl 2>&1 | tee $(FLOW_DIR)/reports/broadcast_slack.txt | grep -E '^(row|into|out_of|fetch|lane)'
 
 # what each hold buffer serves, and which sinks set each group's skew, on the final layout
 TRACE_DIR = $(BUILD)/trace

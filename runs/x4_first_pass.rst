@@ -35,7 +35,7 @@ Placement and the broadcast stage
 
 The placed design met setup at SS with ideal clocks, estimated wires, scan flops, clock gates, OCV and uncertainty: worst slack +8.07 ps, no failing endpoint. The global route left no overflow (2,344 tracks short in the first routes, none after the extra iterations). The worst placed paths run in the fitter's residual gates and the SATD adders.
 
-The fetch's row register drives the four lanes through 1,440 sink pins. Timed on the placed database::
+The fetch's row register drives the four lanes through 1,440 sink pins. ``make x4-broadcast-slack`` times it on the placed database (the same placement on commit 4df86b9)::
 
   into the row register    u_predict_front.u_fetch.row_pixels[1]/D        +80.83 ps
   row register to a lane   row_pixels[34] -> g_lane[2].u_lane.window_pixels[2]/D  +190.4 ps
@@ -47,7 +47,7 @@ The flow's drop analysis at placement, with every net at a tenth of the clock ra
 Routing and the clock tree
 --------------------------
 
-The first route, with the released block's tree, was clean (no router violation) but missed setup. The routed repair ended at -13.8 ps::
+The first route (commit 18666cb), with the released block's tree, was clean (no router violation) but missed setup, and the routed repair stopped the flow at -13.8 ps. The worst path, from a timing report with expanded clock paths on the repair's database::
 
   u_satd_global.quad_sum[2][0]  clock 464.9 ps  (group 0 tree, branch clkbuf_1_1_0 with 5 loads, clkbuf_2_2_0 with 20)
   u_satd_global.satd[15]        clock 371.9 ps  (same tree, branch clkbuf_1_0_0)
