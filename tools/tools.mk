@@ -7,6 +7,7 @@ SYNTH = $(SYNTH_CMD) $(SYNTH_SCRIPT)
 PNR_CMD = laypnr
 PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
 PNR = $(PNR_CMD) $(PNR_FLAGS)
+PNR_SINGLE = $(PNR_CMD) -no_init -no_splash -exit -threads 1
 
 # simulation
 SIM_CMD = poppy
