@@ -136,7 +136,7 @@ signoff: flow $(SRAM_VIEWS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_shift || status=1; \
-	for check in xcheck check-floorplan check-clocks check-cells scan-shift; do $(MAKE) $$check || status=1; done; \
+	for check in xcheck check-floorplan check-clocks check-cells scan-shift trace-clocks; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # the two configurations side by side, each step a fresh make, so that it sees the files of the

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage eco
+read_stage $::env(FINAL_FROM)
 set final $::env(FINAL_DIR)
 file mkdir $final
 

@@ -7,8 +7,11 @@ VIEW_SDC = constraints/$(TOP)_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# the stage that the final stage takes: the routed repair, or the derivative's hold recovery
+FINAL_FROM ?= eco
+
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) FINAL_DIR=$(FINAL_DIR) \
-  THREADS=$(THREADS) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC)
+  THREADS=$(THREADS) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FINAL_FROM=$(FINAL_FROM)
 
 # runs each script of a stage on the checkpoint of the one before, with its own log; a stage
 # that fails after writing its checkpoint loses it, so that the next make runs it again
@@ -47,7 +50,7 @@ $(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/place.sha256
 	$(call check_constraints,place_repair)
 
 # clock tree
-$(FLOW_DIR)/cts.sha256: STAMP_INPUTS = $(FLOW_DIR)/place/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/cts.tcl flow/ir_early.tcl
+$(FLOW_DIR)/cts.sha256: STAMP_INPUTS = $(FLOW_DIR)/place/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/cts.tcl flow/macro_clock.tcl flow/ir_early.tcl
 $(FLOW_DIR)/cts.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place/$(TOP).odb FORCE
 	$(STAMP)
@@ -74,15 +77,44 @@ $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
 $(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sha256
 	$(call run_scripts,eco)
 
+# hold recovery
+# the trace of every hold buffer in each mode at each corner on the routed repair, the removal of
+# those whose endpoints keep the margin without them, and a repair in each mode's own constraints
+HOLD_MODES = func capture shift
+HOLD_SDC = $(foreach mode,$(HOLD_MODES),constraints/$(TOP)_$(mode).sdc)
+
+$(FLOW_DIR)/hold.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(HOLD_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/hold_repair.tcl scripts/trace_hold.tcl
+$(FLOW_DIR)/hold.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
+$(FLOW_DIR)/hold.sha256: $(FLOW_DIR)/eco/$(TOP).odb FORCE
+	$(STAMP)
+
+$(FLOW_DIR)/hold/$(TOP).odb: $(FLOW_DIR)/hold.sha256
+	rm -rf $(FLOW_DIR)/trim
+	mkdir -p $(FLOW_DIR)/trim $(FLOW_DIR)/logs
+	for mode in $(HOLD_MODES); do \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=1 TRACE_SETTINGS=flow/settings.tcl \
+	      TRACE_DB=$(FLOW_DIR)/eco/$(TOP).odb TRACE_SPEF=$(FLOW_DIR)/eco/extracted.spef TRACE_CORNER=$$corner \
+	      TRACE_MODE=$$mode TRACE_SDC=constraints/$(TOP)_$$mode.sdc TRACE_OUT=$(FLOW_DIR)/trim/hold_$${mode}_$$corner.tsv \
+	      $(PNR_SINGLE) scripts/trace_hold.tcl > $(FLOW_DIR)/logs/trim_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status = 0 ] || { tail -n 5 $(FLOW_DIR)/logs/trim_*.log; exit 1; }
+	$(call run_scripts,hold_trim)
+	$(call run_scripts,hold_repair,HOLD_MODE=func HOLD_FROM=trim,_func)
+	$(call run_scripts,hold_repair,HOLD_MODE=capture HOLD_FROM=hold,_capture)
+	$(call run_scripts,hold_repair,HOLD_MODE=shift HOLD_FROM=hold,_shift)
+
 # fill, views and layout
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(VIEW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/final.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
+$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(TOP).odb $(VIEW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/final.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
 $(FLOW_DIR)/final.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(KLAYOUT) $(OPENROAD)
-$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/eco/$(TOP).odb FORCE
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/$(FINAL_FROM)/$(TOP).odb FORCE
 	$(STAMP)
 
 $(FINAL_DIR)/$(TOP).def: $(FLOW_DIR)/final.sha256
@@ -104,12 +136,13 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks broadcast-slack
+.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks broadcast-slack
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
 route: $(FLOW_DIR)/route/$(TOP).odb
 eco: $(FLOW_DIR)/eco/$(TOP).odb
+hold: $(FLOW_DIR)/hold/$(TOP).odb
 final: $(FLOW_FINAL)
 chains: $(FINAL_DIR)/$(TOP).chains
 
@@ -151,12 +184,14 @@ broadcast-slack: $(FLOW_DIR)/place/$(TOP).odb scripts/broadcast_slack.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl FLOW_SDC=$(FLOW_SDC) \
 	  $(PNR) scripts/broadcast_slack.tcl 2>&1 | tee $(FLOW_DIR)/reports/broadcast_slack.txt | grep -E '^(row|into|out_of|fetch|lane)'
 
-# what each hold buffer serves, and which sinks set each group's skew, on the final layout
+# what each hold buffer serves, which sinks set each group's skew, and each macro's clock arrival
+# and slack, on the final layout
 TRACE_DIR = $(BUILD)/trace
+HOLD_MARGIN = $(lastword $(shell sed -n 's/^set hold_keep_margin //p' flow/settings.tcl $(FLOW_SETTINGS)))
 TRACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl \
   TRACE_DB=$(FINAL_DIR)/$(TOP).odb
 
-trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.tcl scripts/trace_hold_table.tcl
+trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.tcl scripts/trace_hold_table.tcl scripts/macro_clocks.tcl
 	mkdir -p $(TRACE_DIR)
 	for corner in slow fast; do \
 	  $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_SDC=constraints/$(TOP)_func.sdc $(PNR) scripts/trace_skew.tcl \
@@ -169,4 +204,9 @@ trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.
 	      > $(TRACE_DIR)/hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/hold_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) | tee $(TRACE_DIR)/hold_table.txt
+	for corner in slow fast; do \
+	  $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_SDC=constraints/$(TOP)_func.sdc $(PNR) scripts/macro_clocks.tcl \
+	    > $(TRACE_DIR)/macros_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/macros_$$corner.log; exit 1; }; \
+	  grep -E '^(group|macro|u_)' $(TRACE_DIR)/macros_$$corner.log > $(TRACE_DIR)/macros_$$corner.tsv; \
+	done
+	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) $(HOLD_MARGIN) | tee $(TRACE_DIR)/hold_table.txt

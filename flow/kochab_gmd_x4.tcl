@@ -7,3 +7,5 @@ set outline_cell_area 15273.6
 
 # clock tree
 set clock_tree_evening 1
+set macro_clock_plan 1
+set tree_hold_margin 0

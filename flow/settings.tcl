@@ -50,6 +50,24 @@ set port_clock_window 12.0
 set port_cluster_size 16
 set clock_skew_bound 30
 set clock_tree_evening 0
+set tree_hold_margin 10
+
+# hold recovery
+# slack that every endpoint keeps in each mode at both corners, derived in the specification
+set hold_keep_margin 5.0
+
+# macro clock distribution
+# the macros' planned arrival against their group's register mean at the slow corner, derived in
+# the specification
+set macro_clock_plan 0
+set macro_clock_offset -80.0
+set macro_clock_tolerance 5.0
+set macro_clock_tap_reach 80.0
+set macro_clock_channel 8.0
+set macro_clock_segment_size 12
+set macro_clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_segment_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_root_buffer BUFx16f_ASAP7_75t_L
 
 proc read_libraries {} {
   global lib_dir threshold_flavors lib_groups corner_process macro_masters dont_use

@@ -18,7 +18,11 @@ foreach macro $macro_masters {
 set ::clock_tree_built 1
 read_sdc $::env(TRACE_SDC)
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(TRACE_DB)]_$corner.spef
+if {[info exists ::env(TRACE_SPEF)]} {
+  read_spef $::env(TRACE_SPEF)
+} else {
+  read_spef [file rootname $::env(TRACE_DB)]_$corner.spef
+}
 
 set block [ord::get_db_block]
 
@@ -127,7 +131,7 @@ foreach {pin share} $served {
     set kind [expr {[get_property $endpoint is_port] ? "port" : [regsub {\[\d+\]$} [get_property $endpoint lib_pin_name] {}]}]
     set capture [source_of $endpoint]
     set unit [expr {$kind eq "port" ? "top" : [unit_of $name]}]
-    set ends [find_timing_paths -to $endpoint -path_delay min -group_path_count 1]
+    set ends [find_timing_paths -through $object -to $endpoint -path_delay min -group_path_count 1]
     if {![llength $ends]} {
       puts $out [join [list $pin $name $kind $unit none $capture [format %.3f $weight] none 0] \t]
       continue

@@ -1,4 +1,5 @@
 set folder [lindex $argv 0]
+set margin [lindex $argv 1]
 set modes {func capture shift}
 set corners {slow fast}
 
@@ -6,6 +7,7 @@ set corners {slow fast}
 # a buffer serves a mode where its endpoint would miss hold without the hold buffers on its path
 set rows {}
 set need {}
+set lowest {}
 foreach mode $modes {
   foreach corner $corners {
     set in [open $folder/hold_${mode}_${corner}.tsv]
@@ -16,8 +18,12 @@ foreach mode $modes {
       if {![dict exists $rows $key]} {
         dict set rows $key [list $kind $unit $launch $capture $weight]
       }
-      if {$slack ne "none" && $slack - $delay < 0} {
+      if {$slack ne "none" && $slack - $delay < $margin} {
         dict set need $key $mode 1
+      }
+      set unbuffered [expr {$slack eq "none" ? 1e9 : $slack - $delay}]
+      if {![dict exists $lowest $key] || $unbuffered < [dict get $lowest $key]} {
+        dict set lowest $key $unbuffered
       }
     }
     close $in
@@ -80,3 +86,18 @@ puts "\nby the modes in which the endpoint needs its buffers"
 foreach {served weight} [lsort -stride 2 -index 0 $by_mode] {
   puts [format "%-24s %8.0f" $served $weight]
 }
+
+# share of the buffers whose endpoints keep the margin, and meet hold, without them
+set keeping 0.0
+set meeting 0.0
+dict for {key row} $rows {
+  set weight [lindex $row 4]
+  if {[dict get $lowest $key] >= $margin} {
+    set keeping [expr {$keeping + $weight}]
+  }
+  if {[dict get $lowest $key] >= 0} {
+    set meeting [expr {$meeting + $weight}]
+  }
+}
+puts [format "\nunneeded at the %.1f ps margin: %.0f of %.0f hold buffers (%.1f%%)" $margin $keeping $total [expr {100 * $keeping / $total}]]
+puts [format "meeting hold at 0 ps without them: %.0f of %.0f hold buffers (%.1f%%)" $meeting $total [expr {100 * $meeting / $total}]]
