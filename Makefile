@@ -140,13 +140,15 @@ signoff: flow $(SRAM_VIEWS)
 	exit $$status
 
 # the two configurations side by side, each step a fresh make, so that it sees the files of the
-# step before; the released block then reads back its hand-off views
+# step before; both blocks then read back their hand-off views, sharing six jobs, and are checked
+# together as one library
 ci:
 	$(MAKE) warp-cases
 	$(MAKE) fifo-check
 	$(MAKE) sram-views
 	$(MAKE) -j 2 ci-released ci-derivative
-	$(MAKE) -j 6 check-handoff
+	$(MAKE) -j 6 check-handoff x4-check-handoff
+	$(MAKE) -j 2 check-library
 
 ci-released:
 	$(MAKE) ci-configuration

@@ -9,7 +9,7 @@ Items R18 to R22 come from a reading of the design that passed sign-off 6 agains
 
 Items R23 to R27 come from a reading of release 1.0 against the requirements. Each is covered on the design of sign-off 8, whose layout equals that of sign-off 7.
 
-Items X1 to X6 come from a reading of the four-lane derivative's plan against the requirements, the original plan and the released block's measured figures. They are covered on the derivative's first full pass (``runs/x4_first_pass.rst``), except X6, whose views are built in the derivative's next step.
+Items X1 to X6 come from a reading of the four-lane derivative's plan against the requirements, the original plan and the released block's measured figures. They are covered on the derivative's first full pass (``runs/x4_first_pass.rst``), and X6 on the hand-off views built from its layout.
 
 .. list-table::
    :header-rows: 1
@@ -183,5 +183,5 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
    * - X6
      - Only GDS, LEF, Liberty and netlist were to carry the name ``kochab_gmd_x4``, so the two blocks' SDC files would clash and the derivative's SPEF would name another design than its netlist.
      - minor
-     - Every hand-off view of the derivative is to carry ``kochab_gmd_x4``, renamed after sign-off and equivalence. Not built yet, because the derivative's hand-off follows its closure.
-     - none yet, open: the derivative has no hand-off views, and its ``make check-handoff`` on the renamed views is the planned cover (README, open items)
+     - Changed. Every hand-off view of the derivative carries ``kochab_gmd_x4`` (file, module, macro, cell, timing libraries, SPEF design, GDS top cell), and its GDS via cells take the prefix ``kochab_gmd_x4_``, because both layouts define ``VIA_VIA56_2_2_66_58`` with different shapes.
+     - ``make x4-check-handoff`` and ``make check-library`` on the layout of commit 4df86b9, each seen to fail on damaged copies (``make x4-check-handoff-damaged``, ``make check-library-damaged``); in ``make ci``

@@ -47,17 +47,17 @@ Views
    * - Read-back
      - What it checks
    * - abstract and netlist
-     - linked together in OpenROAD with the kit's views, every port a pin of the same direction, both supplies with M8 and M9 shapes
+     - linked together in OpenROAD with the kit's views, the macro and the netlist's module named as the views, every port a pin of the same direction, both supplies with M8 and M9 shapes
    * - timing models
      - each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``; and every clock-to-output and clock tree path table of the fast model below the slow model's at both ends
    * - constraints
-     - each mode's SDC read in OpenSTA on the netlist with the parasitics of each corner, with no other file sourced and without a warning, and its port slack equal to sign-off's within 1 ps
+     - each mode's SDC read in OpenSTA on the netlist with the parasitics of each corner, whose design name must be the netlist's, with no other file sourced and without a warning, and its port slack equal to sign-off's within 1 ps
    * - layout
      - the GDS read in KLayout, its outline equal to the abstract's and every pin drawn and labelled on its layer
    * - pin table
      - the pin table (``doc/pins.rst``) equal to the one generated from the abstract
 
-``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
+``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, the netlist's module given the other block's name, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the design of a SPEF given the other block's name, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
 
 Placement
 ---------
@@ -158,6 +158,133 @@ In shift, ``scan_mode`` and ``scan_en`` are high and every SRAM enable is held l
 #. Raise ``scan_en`` with both clocks stopped and shift the response out while the next pattern shifts in.
 
 After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped and reset the block through ``rst_n`` before functional traffic.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative, ``kochab_gmd_x4``, is the same RTL with four warp filter lanes instead of two. It takes one block every 96 cycles and carries one 3840x2160 stream at 120 frames a second (specification, Four-lane derivative). Its ports, clocks, modes, port budgets, reset, scan groups and test sequence are those of the released block, so every section above applies to it, except for the outline, pin positions, straps, timing and chain lengths given here. Its top module in the RTL is also ``kochab_gmd``, and the hand-off renames it so that both blocks can be placed from one library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``kochab_gmd``
+     - ``kochab_gmd_x4``
+   * - lanes, block interval
+     - 2, 192 cycles
+     - 4, 96 cycles
+   * - die, core
+     - 381.24 x 190.62 um, 376.92 x 188.46 um
+     - 389.88 x 194.94 um (76,003 um2), 385.56 x 192.78 um
+   * - ports, clocks, modes
+     - as above
+     - the same
+   * - signal pins
+     - 239, 133 on M4 and 106 on M6 (``doc/pins.rst``)
+     - 239, 119 on M4 and 120 on M6 (``doc/pins_x4.rst``)
+   * - straps on M8 and M9
+     - 15 and 16 for each net
+     - 16 and 16 for VDD, 15 and 16 for VSS
+   * - bumps
+     - 32, eight columns by four rows
+     - 32, eight columns by four rows
+   * - scan chains
+     - 16 of 1,198 to 1,199 flops
+     - 16 of 1,351 to 1,352 flops
+   * - functional power at the typical corner
+     - 85.4 mW (sign-off 8)
+     - 99.0 mW (first full pass)
+
+The derivative's figures come from its layout at commit 4df86b9 (routed DEF sha256 9131c5ed2735), which ``make x4-signoff`` signed off in its first full pass (``runs/x4_first_pass.rst``), and the pin, strap and chain figures from the views that ``make x4-handoff`` built from that layout.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make x4-handoff`` builds the derivative's views from ``build/x4/final`` into ``build/x4/handoff``, and ``make x4-check-handoff`` reads each one back with the read-backs of the released block. Every file name, and every name inside a view that identifies the block, is ``kochab_gmd_x4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - View
+     - File
+     - Block name inside
+   * - layout
+     - ``kochab_gmd_x4.gds``
+     - top cell ``kochab_gmd_x4``, and every via cell of the merge named with the prefix ``kochab_gmd_x4_``
+   * - abstract
+     - ``kochab_gmd_x4.lef``
+     - macro and foreign cell ``kochab_gmd_x4``
+   * - bump sites
+     - ``kochab_gmd_x4.bumps``
+     - none
+   * - timing models
+     - ``kochab_gmd_x4_slow.lib``, ``kochab_gmd_x4_fast.lib``
+     - libraries ``kochab_gmd_x4_slow`` and ``kochab_gmd_x4_fast``, cell ``kochab_gmd_x4``
+   * - netlist
+     - ``kochab_gmd_x4.v``
+     - module ``kochab_gmd_x4``
+   * - parasitics
+     - ``kochab_gmd_x4_slow.spef``, ``kochab_gmd_x4_fast.spef``
+     - design ``kochab_gmd_x4``
+   * - constraints
+     - ``kochab_gmd_x4_MODE_CORNER.sdc`` for func, shift and capture at the slow and fast corners
+     - none, and the reference pins are those of the derivative's routed netlist
+   * - scan chains
+     - ``kochab_gmd_x4.chains``
+     - none
+
+The abstract, bump sites and netlist are written under the new name from the routed database. The timing models, parasitics and GDS come from the final stage of the flow under the top module's name, and the hand-off renames copies of them, because the final stage's scripts are inputs of the layout. Each rename must change exactly the lines that name the block, or the build stops. The released block's views keep the name ``kochab_gmd`` and are built as before.
+
+The GDS merge makes one cell for every via of the routed DEF, named by the router and not by the block. Both layouts define ``VIA_VIA56_2_2_66_58``, whose M6 shape is 0.180 um long in the released block and 0.138 um in the derivative, so the two GDS files could not share one library under their own names. The derivative's hand-off therefore gives all 19 of its via cells the prefix ``kochab_gmd_x4_``. The kit's cells and the SRAM outlines keep their names, because both blocks define them identically.
+
+Placement and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is placed as the released block, with the same orientation, origin and neighbours. Its 239 signal pins lie on the same edges and layers with the same shapes, at positions of their own, which the pin table ``doc/pins_x4.rst`` gives. That table is generated from the derivative's abstract by ``make x4-pin-table``, and ``make x4-check-handoff`` fails if it differs from the abstract. In the abstract the M9 straps stop 1.07 um inside the south and north edges, and the M8 straps stop 2.89 um inside the west edge and 8.45 um inside the east edge.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the released block's grid and bump pattern: eight columns by four rows of alternating VDD and VSS bumps on a 50 um pitch, centred on the die, so the first pad is centred at (19.94, 22.47) um. ``kochab_gmd_x4.bumps`` lists all 32 pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - Workload
+     - Power (typical corner)
+     - VDD drop
+     - VSS drop
+     - Run
+   * - functional, block phase at the full rate
+     - 99.0 mW
+     - 1.55%
+     - 1.58%
+     - ``make x4-signoff``, commit 4df86b9
+   * - shift, chains at random fill
+     - 15.7 mW
+     - 0.19%
+     - 0.21%
+     - ``make x4-signoff``, shift workload, commit 4df86b9
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's timing models are written as the released block's, one corner a session. Sign-off left +9.0 ps of setup slack and +6.5 ps of hold slack in the worst mode and corner. In ``make x4-check-handoff`` on that layout both models have the 20 pins and buses and the 355 arcs that the read-back expects, every fast delay table lies below the slow one (352 tables, fast at most 0.66 of slow), and the port slack of every SDC file equals sign-off's in each port group. The SDC files hold for this layout only, as the released block's do for its own.
+
+Test of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has 16 chains in four groups of four, with the released block's numbering, groups and shift phases, and 1,351 to 1,352 flops in each chain (21,626 in all). The longest chain therefore loads in 5,408 edges of ``scan_clk``. ``kochab_gmd_x4.chains`` has the format of the released block's chain file.
+
+One library for both blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-library`` reads the hand-off folders of both blocks (``build/handoff`` and ``build/x4/handoff``, built by ``make handoff`` and ``make x4-handoff``) as one chip library holds them. It reads each GDS file in KLayout and compares every cell name that both define by its shapes on every layer and its instances. It then reads both abstracts and all four timing models in one OpenROAD session and fails on a macro, timing library or timing cell name that both blocks define. Each GDS file is read into a layout of its own, because KLayout, reading a second file into a layout, adds to a cell of the same name or renames it, which would hide the clash.
+
+On the views of both layouts above, 339 cell names are found, of which 271 (the kit's cells and the SRAM outlines) are defined by both blocks and equal, and the macros, timing libraries and timing cells are all distinct. ``make check-library-damaged`` shows the check failing on a copy of the derivative's views under the old name (GDS and timing models as the final stage writes them, and the abstract's macro named ``kochab_gmd``), where both parts fail, and on the derivative's GDS with its via cells left unprefixed, where the GDS part fails on ``VIA_VIA56_2_2_66_58``. ``make ci`` runs ``make x4-check-handoff`` beside ``make check-handoff`` and then ``make check-library``.
 
 Known limits
 ------------

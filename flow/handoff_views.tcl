@@ -1,8 +1,8 @@
 set handoff $::env(HANDOFF_DIR)
+set design $::env(HANDOFF_NAME)
 
 read_db $::env(HANDOFF_FROM)/kochab_gmd.odb
 set block [ord::get_db_block]
-set design [$block getName]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
@@ -141,6 +141,20 @@ close $bumps
 
 # netlist with supplies
 write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $handoff/$design.v
+
+# the database keeps the top module's name, so the written module takes the view's name here
+set module [$block getName]
+if {$module ne $design} {
+  set channel [open $handoff/$design.v]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line "^module $module \\(" $text "module $design (" text]} {
+    error "the netlist has no module $module"
+  }
+  set channel [open $handoff/$design.v w]
+  puts -nonewline $channel $text
+  close $channel
+}
 
 puts "$design: $signal_pins signal pins, [llength [dict get $straps VDD]] VDD and\
   [llength [dict get $straps VSS]] VSS straps, $bump_columns x $bump_rows bumps"

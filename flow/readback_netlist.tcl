@@ -3,6 +3,7 @@ if {[info commands set_thread_count] eq ""} {
   proc set_thread_count {count} {}
 }
 source [file join [file dirname [info script]] settings.tcl]
+set design $::env(READBACK_DESIGN)
 
 # the kit's slow libraries time some groups from output ports (1212), and the SRAM Liberty has no
 # supply pins for the netlist's VDD and VSS (201), which the abstract read-back links instead

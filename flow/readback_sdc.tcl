@@ -10,6 +10,14 @@ proc source {args} {
 }
 puts "reading $sdc_name at the $corner corner"
 read_sdc $::env(READBACK_SDC)
+
+# the timer takes the parasitics of any design name, so the header is compared here
+set channel [open $::env(READBACK_SPEF)]
+set header [read $channel 4096]
+close $channel
+if {![regexp -line {^\*DESIGN "([^"]*)"$} $header - spef_design] || $spef_design ne $design} {
+  error "[file tail $::env(READBACK_SPEF)] does not name the design $design"
+}
 read_spef $::env(READBACK_SPEF)
 report_clock_properties
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: handoff_pins.py LEF OUT_RST
+# usage: handoff_pins.py LEF OUT_RST [COMMAND]
 # writes the pin table of the block (doc/pins.rst) from its hand-off abstract
 import re
 import sys
@@ -71,6 +71,7 @@ def bit_of(name):
 
 def main():
     lef_path, output_path = sys.argv[1], sys.argv[2]
+    command = sys.argv[3] if len(sys.argv) > 3 else "make pin-table"
     macro, width, height, pins = read_abstract(lef_path)
     signals = []
     for pin in pins:
@@ -113,22 +114,27 @@ def main():
                                                       for pin in signals).items()):
         shape_rows.append([layer, "%.3f" % depth, "%.3f" % span, count])
 
-    strap_counts = Counter(layer for pin in supplies for layer, box in pin["shapes"])
-    strap_text = " and ".join("%d on %s" % (strap_counts[layer] // len(supplies), layer)
-                              for layer in sorted(strap_counts))
+    net_straps = []
+    for pin in supplies:
+        counts = Counter(layer for layer, box in pin["shapes"])
+        net_straps.append(" and ".join("%d on %s" % (counts[layer], layer) for layer in sorted(counts)))
+    if len(set(net_straps)) == 1:
+        strap_text = net_straps[0] + " for each net"
+    else:
+        strap_text = words("%s for %s" % (text, pin["name"]) for text, pin in zip(net_straps, supplies))
     edges = sorted({pin["edge"] for pin in signals}, key=edge_order.index)
     layers = sorted({pin["layer"] for pin in signals})
     direction = words((["from south to north"] if {"west", "east"} & set(edges) else [])
                       + (["from west to east"] if {"south", "north"} & set(edges) else []))
 
-    text = """.. generated from the hand-off abstract by scripts/handoff_pins.py (make pin-table), do not edit
+    text = """.. generated from the hand-off abstract by scripts/handoff_pins.py ({command}), do not edit
 
 Pins
 ====
 
 ``{macro}`` is {width} um wide and {height} um high, with its origin at the south-west
 corner. Its {count} signal pins lie on the {edges} edges, on {layers}, with one shape each.
-The supplies VDD and VSS are the straps of the power grid, {straps} for each net,
+The supplies VDD and VSS are the straps of the power grid, {straps},
 and the chip connects to them through the bumps listed in ``{macro}.bumps``. Positions are in
 micrometres and give the centre of each pin shape along its edge. The abstract ``{macro}.lef``
 holds the exact shapes.
@@ -151,7 +157,7 @@ Pins along the edges
 Pins are listed edge by edge, in the order {edges}, and {direction} along each edge.
 
 {pins}
-""".format(macro=macro, width=microns(width), height=microns(height), count=len(signals),
+""".format(command=command, macro=macro, width=microns(width), height=microns(height), count=len(signals),
            edges=words(edges), layers=words(layers), straps=strap_text, direction=direction,
            ports=table(["Port", "Direction", "Bits", "Edge", "Layers", "Position (um)"], port_rows),
            shapes=table(["Layer", "Depth (um)", "Width (um)", "Pins"], shape_rows),
