@@ -187,7 +187,8 @@ broadcast-slack: $(FLOW_DIR)/place/$(TOP).odb scripts/broadcast_slack.tcl
 # what each hold buffer serves, which sinks set each group's skew, and each macro's clock arrival
 # and slack, on the final layout
 TRACE_DIR = $(BUILD)/trace
-HOLD_MARGIN = $(lastword $(shell sed -n 's/^set hold_keep_margin //p' flow/settings.tcl $(FLOW_SETTINGS)))
+hold_setting = $(lastword $(shell sed -n 's/^set $(1) //p' flow/settings.tcl $(FLOW_SETTINGS)))
+HOLD_MARGINS = $(call hold_setting,hold_keep_margin) $(call hold_setting,hold_extraction_allowance) $(call hold_setting,hold_macro_allowance)
 TRACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl \
   TRACE_DB=$(FINAL_DIR)/$(TOP).odb
 
@@ -209,4 +210,4 @@ trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.
 	    > $(TRACE_DIR)/macros_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/macros_$$corner.log; exit 1; }; \
 	  grep -E '^(group|macro|u_)' $(TRACE_DIR)/macros_$$corner.log > $(TRACE_DIR)/macros_$$corner.tsv; \
 	done
-	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) $(HOLD_MARGIN) | tee $(TRACE_DIR)/hold_table.txt
+	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) $(HOLD_MARGINS) | tee $(TRACE_DIR)/hold_table.txt

@@ -26,7 +26,7 @@ if {![dict size $unbuffered]} {
 }
 
 # strings of hold buffers
-# a string starts at a hold buffer whose driver is no hold buffer and takes in every hold buffer
+# the margin at each end takes the allowance for its kind of endpoint. A string starts at a hold buffer whose driver is no hold buffer and takes in every hold buffer
 # below it. It goes as a whole, or not at all, where every pin at its ends keeps the margin without
 # it, because a hold buffer left alone would then drive the whole of a removed one's load.
 proc is_hold {inst} {
@@ -60,12 +60,13 @@ foreach inst [$block getInsts] {
         continue
       }
       set end [string map {\\ {}} "[$load_inst getName]/[[$load getMTerm] getName]"]
-      if {![dict exists $unbuffered $end] || [dict get $unbuffered $end] < $hold_keep_margin} {
+      set margin [expr {$hold_keep_margin + ([[$load_inst getMaster] isBlock] ? $hold_macro_allowance : $hold_extraction_allowance)}]
+      if {![dict exists $unbuffered $end] || [dict get $unbuffered $end] < $margin} {
         set needed 1
       }
     }
     foreach bterm [$net getBTerms] {
-      if {![dict exists $unbuffered [$bterm getName]] || [dict get $unbuffered [$bterm getName]] < $hold_keep_margin} {
+      if {![dict exists $unbuffered [$bterm getName]] || [dict get $unbuffered [$bterm getName]] < $hold_keep_margin + $hold_extraction_allowance} {
         set needed 1
       }
     }

@@ -56,6 +56,14 @@ set tree_hold_margin 10
 # slack that every endpoint keeps in each mode at both corners, derived in the specification
 set hold_keep_margin 5.0
 
+# allowances on top of the margin for the difference between the flow's extraction and sign-off's
+# at FF, for macro inputs and for every other endpoint
+set hold_macro_allowance 0.0
+set hold_extraction_allowance 0.0
+set hold_repair_cell BUFx2_ASAP7_75t_R
+set hold_repair_rounds 3
+set hold_repair_setup_room 60.0
+
 # macro clock distribution
 # the macros' planned arrival against their group's register mean at the slow corner, derived in
 # the specification

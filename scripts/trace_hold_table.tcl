@@ -1,5 +1,13 @@
 set folder [lindex $argv 0]
 set margin [lindex $argv 1]
+set allowance [lindex $argv 2]
+set macro_allowance [lindex $argv 3]
+
+# margin at an endpoint, with the allowance for its kind
+proc end_margin {capture} {
+  global margin allowance macro_allowance
+  return [expr {$margin + ([string match sram* $capture] ? $macro_allowance : $allowance)}]
+}
 set modes {func capture shift}
 set corners {slow fast}
 
@@ -18,7 +26,7 @@ foreach mode $modes {
       if {![dict exists $rows $key]} {
         dict set rows $key [list $kind $unit $launch $capture $weight]
       }
-      if {$slack ne "none" && $slack - $delay < $margin} {
+      if {$slack ne "none" && $slack - $delay < [end_margin $capture]} {
         dict set need $key $mode 1
       }
       set unbuffered [expr {$slack eq "none" ? 1e9 : $slack - $delay}]
@@ -91,13 +99,14 @@ foreach {served weight} [lsort -stride 2 -index 0 $by_mode] {
 set keeping 0.0
 set meeting 0.0
 dict for {key row} $rows {
-  set weight [lindex $row 4]
-  if {[dict get $lowest $key] >= $margin} {
+  lassign $row kind unit launch capture weight
+  if {[dict get $lowest $key] >= [end_margin $capture]} {
     set keeping [expr {$keeping + $weight}]
   }
   if {[dict get $lowest $key] >= 0} {
     set meeting [expr {$meeting + $weight}]
   }
 }
-puts [format "\nunneeded at the %.1f ps margin: %.0f of %.0f hold buffers (%.1f%%)" $margin $keeping $total [expr {100 * $keeping / $total}]]
+puts [format "\nunneeded at the %.1f ps margin with allowances of %.1f ps (%.1f ps at macros): %.0f of %.0f hold buffers (%.1f%%)" \
+  $margin $allowance $macro_allowance $keeping $total [expr {100 * $keeping / $total}]]
 puts [format "meeting hold at 0 ps without them: %.0f of %.0f hold buffers (%.1f%%)" $meeting $total [expr {100 * $meeting / $total}]]
