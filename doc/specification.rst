@@ -461,4 +461,34 @@ The fetch's row register (three rows of 120 bits) drives all four lanes, 1,440 s
 
 The released power grid and bump pitch are kept. The flow's own drop analysis at placement, with every net at a tenth of the clock rate and the specification's SRAM power, gives 1.80% on VDD and 2.01% on VSS on the placed layout of commit 4df86b9, against 1.65% and 1.78% for the released block on the same estimate, whose sign-off drop at the functional workload was 1.43% and 1.57%. The rise of 13% on the estimate leaves the derivative under the 2.4% limit, so no strap was added over the lane band, where the broadcast needs the tracks.
 
-The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass (commit 18666cb) left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The SRAM clock taps are those of the released block. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
+The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass (commit 18666cb) left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
+
+Macro clock
+~~~~~~~~~~~
+
+Each macro's clock arrival is planned against the mean clock arrival of the registers of its group (group 1 for the 24 banks, group 0 for the 4 strips), at the two corners where it binds:
+
+- Input hold at FF. A write, address or enable pin must hold 50 ps after the macro's clock, plus the 8 ps hold uncertainty of the constraints, and the earliest data come from a register one clock-to-output delay after its own clock. On the first pass the worst bank (window 2, bank 4) met this without hold buffers only with its clock at least 38.6 ps ahead of the register mean at FF (its arrival offset plus its input hold slack with the hold buffers' delay taken out, ``make x4-trace-clocks``). With the 5 ps hold margin and the 8 ps allowance at macro inputs below, the latest planned arrival is 51.6 ps ahead of the mean at FF.
+- Write setup at SS. Moving a clock earlier takes the same time from the write paths. Without hold buffers the tightest writes (window 0, banks 4 to 6) meet setup with the clock up to 95.4 ps ahead of the mean at SS, so the earliest planned arrival, with 5 ps kept, is 90.4 ps ahead.
+- Reads at SS. The read paths out of the macros had at least 155 ps of slack, so an earlier clock only helps them and a later one may move by at most that.
+
+The planned window is therefore 51.6 to about 55 ps ahead of the register mean at FF, where the SS bound, scaled by the tree's SS to FF ratio of 1.64, gives the second figure. The flow's setting is 80 ps ahead at SS (``macro_clock_offset``), within 5 ps. The strips met hold on the first pass with their clocks 31 ps ahead at FF and have at least 124 ps of write slack, so the same plan suits them.
+
+The macros' clock is a distribution of its own. ``flow/macro_clock.tcl`` finds the macros by query after the tree is built and evened. Each macro gets a BUFx12f leaf at the core end of its pin channel, because the clock pins lie at the die edge end of the 42 um channels with no rows beside them, and each row of leaves a BUFx16f row buffer at its middle. A BUFx16f root beside the group gate drives the row buffers, so that their wires load neither the gate nor the registers' tree. The root then takes the tree net of the same group whose arrival, with the distribution's own delay measured from the root's input, lands nearest the plan. For both groups that is the group gate's output, which is the earliest clock of the group.
+
+The plan is not reached. The distribution's own delay from the group gate is about 150 ps at SS in the flow's estimate, as long as the registers' tree below the same gate, since every bank's 25 fF clock pin lies 42 um down its channel and the bank rows span 220 um, so no tap inside the group can clock the banks earlier than the registers. On the layouts of commits c0bb9cf and 453296a the banks are clocked 1.5 to 15.5 ps ahead of the register mean at SS and 0.6 ps ahead to 13.6 ps behind it at FF, within 14 ps of each other, against 235 to 299 ps at FF on the first pass. The strips are clocked 77 to 79 ps ahead at SS and 41 to 43 ps ahead at FF. The window's late edge at FF is missed by 51.0 to 65.2 ps, so the banks' inputs keep their hold buffers. A trial that placed the four group gates beside the root mux, so that each group's tree would carry its own trunk and pass the banks early, left the banks 2.9 ps behind the mean at SS and the registers 50 ps later, and was not kept (``runs/x4_release.rst``). An earlier bank clock needs a gate of its own for the macros ahead of the group's trunk, which is an RTL change.
+
+Hold recovery
+~~~~~~~~~~~~~
+
+The derivative repairs hold at the tree stage with no margin on the flow's constraints, in which ``scan_en`` is free, and at the routed repair with 5 ps, as the released block does. A hold stage of its own then works on the routed layout (``flow/hold_trim.tcl`` and ``flow/hold_repair.tcl``, checkpoint ``build/x4/flow/hold``):
+
+1. Six sessions, one for each mode (func, capture, shift) and corner, time every pin that a string of hold buffers drives, through that pin, on the routed parasitics and that mode's own sign-off constraints, and take the hold buffers' share of each path's delay.
+2. A string of hold buffers is removed where every pin at its ends keeps its margin in every mode and at both corners without it. A string goes as a whole or not at all, because a hold buffer left alone would then drive the load of a removed one. The nets on both sides lose their wires and are routed again.
+3. Each mode in turn is timed in its own constraints on new parasitics. Every endpoint under its margin gets a BUFx2 of its own in front of its pin, placed at the pin, for up to three rounds, each routed and extracted again. A pin with less than 60 ps of setup slack at SS is left as it is. The stage fails on negative slack or a router violation.
+
+The margin is 5 ps (``hold_keep_margin``), which is the release's hold bar. The variation itself is already in the constraints, which hold 8 ps of hold uncertainty and 5% early and late derates on cells and wires (10% on the macros), so the margin covers only how the flow's own timing differs from sign-off's. That difference was measured on the layout of commit c0bb9cf by timing every endpoint within 30 ps of a hold miss at FF on the flow's parasitics and on sign-off's. Sign-off read hold lower by 3.7 ps on average and up to 7.6 ps at the macros' inputs (52 endpoints), whose clock comes through the long wires of the macro distribution, and by 0.4 ps on average and up to 3.1 ps at the scan inputs (2,767 endpoints). The flow therefore adds an allowance of 8 ps at macro inputs and 3.5 ps elsewhere to the margin (``hold_macro_allowance`` and ``hold_extraction_allowance``). The hold repair applies it as 4.5 ps of extra hold uncertainty at the macros' clock pins and a repair target of 8.5 ps.
+
+``make x4-trace-clocks`` counts a hold buffer as unneeded where every endpoint behind it keeps its margin and allowance without it, in every mode and at both corners, and also reports the share that would meet hold at 0 ps.
+
+Three ways of repairing were tried before this one and not kept (``runs/x4_release.rst``). Removing hold buffers one by one left a hold buffer driving a long wire and lost 103 ps of setup. The resizer's own hold repair, run on each mode after the trim, added 2,367 hold buffers at a 6 ps margin and about 3,000 at 8.5 ps, most of them for scan inputs that the trace finds needing none. A trim with a 5 ps margin and no allowance kept 1,632 hold buffers but left a bank's enable at +0.7 ps at sign-off.
