@@ -184,4 +184,4 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
      - Only GDS, LEF, Liberty and netlist were to carry the name ``kochab_gmd_x4``, so the two blocks' SDC files would clash and the derivative's SPEF would name another design than its netlist.
      - minor
      - Changed. Every hand-off view of the derivative carries ``kochab_gmd_x4`` (file, module, macro, cell, timing libraries, SPEF design, GDS top cell), and its GDS via cells take the prefix ``kochab_gmd_x4_``, because both layouts define ``VIA_VIA56_2_2_66_58`` with different shapes.
-     - ``make x4-check-handoff`` and ``make check-library`` on the layout of commit 4df86b9, each seen to fail on damaged copies (``make x4-check-handoff-damaged``, ``make check-library-damaged``); in ``make ci``
+     - ``make x4-check-handoff`` and ``make check-library`` on the layout of commit 4df86b9 (``runs/x4_handoff.rst``) and again on the release layout of commit f2bf966 (routed DEF sha256 7372055b2350, ``runs/x4_release.rst``), each seen to fail on damaged copies (``make x4-check-handoff-damaged``, ``make check-library-damaged``); in ``make ci``

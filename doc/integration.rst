@@ -194,9 +194,9 @@ The four-lane derivative, ``kochab_gmd_x4``, is the same RTL with four warp filt
      - 16 of 1,351 to 1,352 flops
    * - functional power at the typical corner
      - 85.4 mW (sign-off 8)
-     - 99.0 mW (first full pass)
+     - 99.7 mW (release 2.0)
 
-The derivative's figures come from its layout at commit 4df86b9 (routed DEF sha256 9131c5ed2735), which ``make x4-signoff`` signed off in its first full pass (``runs/x4_first_pass.rst``), and the pin, strap and chain figures from the views that ``make x4-handoff`` built from that layout.
+The derivative's figures come from its release layout (routed DEF sha256 7372055b2350), which ``make x4-signoff SIGNOFF_FLAGS=--release`` signed off on commit f2bf966 (``runs/x4_release.rst``), and the pin, strap and chain figures from the views that ``make x4-handoff`` built from that layout.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,20 +259,20 @@ The derivative keeps the released block's grid and bump pattern: eight columns b
      - VSS drop
      - Run
    * - functional, block phase at the full rate
-     - 99.0 mW
-     - 1.55%
-     - 1.58%
-     - ``make x4-signoff``, commit 4df86b9
+     - 99.7 mW
+     - 1.51%
+     - 1.66%
+     - ``make x4-signoff``, commit f2bf966
    * - shift, chains at random fill
-     - 15.7 mW
+     - 15.6 mW
      - 0.19%
-     - 0.21%
-     - ``make x4-signoff``, shift workload, commit 4df86b9
+     - 0.22%
+     - ``make x4-signoff``, shift workload, commit f2bf966
 
 Timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's timing models are written as the released block's, one corner a session. Sign-off left +9.0 ps of setup slack and +6.5 ps of hold slack in the worst mode and corner. In ``make x4-check-handoff`` on that layout both models have the 20 pins and buses and the 355 arcs that the read-back expects, every fast delay table lies below the slow one (352 tables, fast at most 0.66 of slow), and the port slack of every SDC file equals sign-off's in each port group. The SDC files hold for this layout only, as the released block's do for its own.
+The derivative's timing models are written as the released block's, one corner a session. Sign-off left +11.5 ps of setup slack and +6.4 ps of hold slack in the worst mode and corner. In ``make x4-check-handoff`` on that layout both models have the 20 pins and buses and the 355 arcs that the read-back expects, every fast delay table lies below the slow one (352 tables, fast at most 0.64 of slow), and the port slack of every SDC file equals sign-off's in each port group. The SDC files hold for this layout only, as the released block's do for its own.
 
 Test of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ One library for both blocks
 
 ``make check-library`` reads the hand-off folders of both blocks (``build/handoff`` and ``build/x4/handoff``, built by ``make handoff`` and ``make x4-handoff``) as one chip library holds them. It reads each GDS file in KLayout and compares every cell name that both define by its shapes on every layer and its instances. It then reads both abstracts and all four timing models in one OpenROAD session and fails on a macro, timing library or timing cell name that both blocks define. Each GDS file is read into a layout of its own, because KLayout, reading a second file into a layout, adds to a cell of the same name or renames it, which would hide the clash.
 
-On the views of both layouts above, 339 cell names are found, of which 271 (the kit's cells and the SRAM outlines) are defined by both blocks and equal, and the macros, timing libraries and timing cells are all distinct. ``make check-library-damaged`` shows the check failing on a copy of the derivative's views under the old name (GDS and timing models as the final stage writes them, and the abstract's macro named ``kochab_gmd``), where both parts fail, and on the derivative's GDS with its via cells left unprefixed, where the GDS part fails on ``VIA_VIA56_2_2_66_58``. ``make ci`` runs ``make x4-check-handoff`` beside ``make check-handoff`` and then ``make check-library``.
+On the views of both release layouts, 330 cell names are found, of which 251 (the kit's cells and the SRAM outlines) are defined by both blocks and equal, and the macros, timing libraries and timing cells are all distinct. ``make check-library-damaged`` shows the check failing on a copy of the derivative's views under the old name (GDS and timing models as the final stage writes them, and the abstract's macro named ``kochab_gmd``), where both parts fail, and on the derivative's GDS with its via cells left unprefixed, where the GDS part fails on ``VIA_VIA56_2_2_66_58``. ``make ci`` runs ``make x4-check-handoff`` beside ``make check-handoff`` and then ``make check-library``.
 
 Known limits
 ------------

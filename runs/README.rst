@@ -266,3 +266,63 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 18,302
      - ``x4_first_pass.rst``
+   * - four lanes, macro clock distribution, strings of hold buffers trimmed at 5 ps
+     - c0bb9cf
+     - routed, hold stage
+     - +8.5 (hold stage)
+     - 0.00
+     - +5.3
+     - 0
+     - 0
+     - 18,010
+     - ``x4_release.rst``
+   * - the same, sign-off slack only
+     - c0bb9cf
+     - sign-off with ``--only``, stopped after slack
+     - +11.5
+     - 0.00
+     - +0.7
+     - -
+     - -
+     - -
+     - ``x4_release.rst``
+   * - trial, four lanes, group gates beside the root mux
+     - c0bb9cf, changed as named
+     - clock tree
+     - +0.2
+     - -
+     - +3.6
+     - -
+     - -
+     - -
+     - ``x4_release.rst``
+   * - four lanes, hold to margin and extraction allowances
+     - 453296a
+     - routed, hold stage
+     - +8.5 (hold stage)
+     - 0.00
+     - +8.5 (with allowances)
+     - 0
+     - 0
+     - 18,062
+     - ``x4_release.rst``
+   * - four lanes, record of the layout figures
+     - 453296a
+     - sign-off with ``--only`` and ``--record``
+     - +11.5
+     - 0.00
+     - +6.4
+     - 0
+     - 0
+     - 18,062
+     - ``x4_release.rst``
+   * - release 2.0, both blocks, from clean clones with the locked files beside them
+     - f2bf966
+     - whole sign-off with ``--release``, SIGNOFF PASS for each
+     - +11.5 (derivative), +12.1 (released)
+     - 0.00
+     - +6.4 (derivative), +7.7 (released)
+     - 0
+     - 0
+     - 18,062 (derivative)
+     - ``x4_release.rst``
