@@ -43,49 +43,6 @@ proc distance {inst x y} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
-# each macro takes its clock at the input of the nearest tree buffer macro_clock_depth stages
-# below the root of its former net, well ahead of the registers, so that the SRAMs' 50 ps input
-# hold is met at the fast corner without hold buffers, which would cost two to three times their
-# delay in setup at the slow corner. A buffer of its own at the channel mouth drives the pin.
-if {!$macro_clock_plan} {
-  set taps {}
-  dict for {inst root} $macro_clocks {
-    set candidates {}
-    set nets [list $root]
-    for {set depth 0} {$depth <= $macro_clock_depth && [llength $nets]} {incr depth} {
-      set next {}
-      set level {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          set load [$iterm getInst]
-          if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV)} [[$load getMaster] getName]]} {
-            lappend level $load
-            lappend next [[$load getFirstOutput] getNet]
-          }
-        }
-      }
-      if {[llength $level]} {
-        set candidates $level
-      }
-      set nets $next
-    }
-    set box [[$inst findITerm clk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set net $root
-    if {[llength $candidates]} {
-      set nearest [lindex [lsort -integer -index 0 [lmap buffer $candidates {list [distance $buffer $x $y] $buffer}]] 0 1]
-      set net [[$nearest findITerm A] getNet]
-    }
-    dict set taps $inst [list $net $x $y]
-  }
-  dict for {inst tap} $taps {
-    lassign $tap net x y
-    [$inst findITerm clk] connect $net
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins "[string map {\\ {}} [$inst getName]]/clk"] \
-      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name macro_clock -net_name macro_clock
-  }
-}
 detailed_placement
 
 # timing behind the tree
@@ -198,11 +155,10 @@ if {$clock_tree_evening} {
   detailed_placement
 }
 
-if {$macro_clock_plan} {
-  source [file join [file dirname [info script]] macro_clock.tcl]
-}
+source [file join [file dirname [info script]] macro_clock.tcl]
 
 repair_timing -setup
+raise_macro_hold $::env(FLOW_SDC) $hold_macro_allowance
 repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement

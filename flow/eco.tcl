@@ -4,6 +4,7 @@ read_stage route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+raise_macro_hold $::env(FLOW_SDC) $hold_macro_allowance
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

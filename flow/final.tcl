@@ -8,6 +8,7 @@ file mkdir $final
 filler_placement $fill_masters
 global_connect
 check_placement
+check_spare_cells final
 
 # layout faults
 # every supply pin on its rail, every net of two or more pins routed, and no router violation left

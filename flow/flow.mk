@@ -7,8 +7,8 @@ VIEW_SDC = constraints/$(TOP)_func.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-# the stage that the final stage takes: the routed repair, or the derivative's hold recovery
-FINAL_FROM ?= eco
+# the stage that the final stage takes
+FINAL_FROM ?= hold
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) FINAL_DIR=$(FINAL_DIR) \
   THREADS=$(THREADS) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FINAL_FROM=$(FINAL_FROM)
@@ -38,14 +38,14 @@ $(FLOW_DIR)/pdn/$(TOP).odb: $(FLOW_DIR)/floorplan.sha256
 	$(call run_scripts,floorplan scan_insert pdn)
 	$(call check_constraints,floorplan)
 
-# placement, scan chains, repair and early power grid check
-$(FLOW_DIR)/place.sha256: STAMP_INPUTS = $(FLOW_DIR)/pdn/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/ir_early.tcl
+# spare islands, placement, scan chains, repair and early power grid check
+$(FLOW_DIR)/place.sha256: STAMP_INPUTS = $(FLOW_DIR)/pdn/$(TOP).odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/spare_cells.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/ir_early.tcl
 $(FLOW_DIR)/place.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn/$(TOP).odb FORCE
 	$(STAMP)
 
 $(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/place.sha256
-	$(call run_scripts,place scan_stitch place_repair)
+	$(call run_scripts,spare_cells place scan_stitch place_repair)
 	$(call run_scripts,ir_early,IR_STAGE=place,_place)
 	$(call check_constraints,place_repair)
 

@@ -9,19 +9,8 @@ set_propagated_clock [all_clocks]
 # extraction allowances
 # every endpoint is repaired to the margin and the allowance for all endpoints, and the macros'
 # clock pins take the difference of the two allowances as extra hold uncertainty
-set uncertainty [regexp -all -inline -line {set_clock_uncertainty -hold (\S+)} [read [open constraints/kochab_gmd_$mode.sdc]]]
-set uncertainty [lsort -unique [lmap {match value} $uncertainty {set value}]]
-if {[llength $uncertainty] != 1} {
-  error "the $mode constraints give hold uncertainties '$uncertainty', not one value"
-}
 set block [ord::get_db_block]
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clocks [string map {\\ {}} "[$inst getName]/clk"]
-  }
-}
-set_clock_uncertainty -hold [expr {$uncertainty + $hold_macro_allowance - $hold_extraction_allowance}] [get_pins $macro_clocks]
+raise_macro_hold constraints/kochab_gmd_$mode.sdc [expr {$hold_macro_allowance - $hold_extraction_allowance}]
 set repair_margin [expr {$hold_keep_margin + $hold_extraction_allowance}]
 
 set_layer_values
@@ -40,11 +29,67 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "mode $mode: setup slack $setup_slack, hold slack $hold_slack"
 
+# repair cell delay
+# the setup room that a pin needs is the repair cell's delay at the slow corner plus the setup bar,
+# taken from the repair cells already in the layout that drive one pin of the same kind
+proc pin_kind {pin} {
+  return [expr {[[[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster] isBlock] ? "macro" : "register"}]
+}
+
+proc arrival_max {pin} {
+  set values {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : "none"}]
+}
+
+set delays {macro {} register {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $hold_repair_cell} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set load "[string map {\\ {}} [[[lindex $loads 0] getInst] getName]]/[[[lindex $loads 0] getMTerm] getName]"
+  set output [arrival_max [get_pins $name/Y]]
+  set input [arrival_max [get_pins $name/A]]
+  if {$output ne "none" && $input ne "none"} {
+    dict lappend delays [pin_kind $load] [expr {$output - $input}]
+  }
+}
+set room {}
+dict for {kind values} $delays {
+  if {[llength $values] < 10} {
+    set values [concat {*}[dict values $delays]]
+  }
+  if {[llength $values] < 10} {
+    error "fewer than 10 single-load $hold_repair_cell cells to take the repair delay from"
+  }
+  set values [lsort -real $values]
+  set delay [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+  dict set room $kind [expr {$delay + $hold_repair_setup_bar}]
+  puts [format "mode %s: %s pins need %.1f ps of setup room (%s delay %.1f ps, 90th of %d)" $mode $kind \
+    [dict get $room $kind] $hold_repair_cell $delay [llength $values]]
+}
+
 # repair in this mode's own constraints
 # every endpoint under the margin gets a delay cell of its own in front of its pin, round by round on
 # routed parasitics, because the resizer's hold repair buffered thousands of endpoints that the trace
-# finds needing nothing. A pin without the setup room for the cell at the slow corner keeps its slack.
+# finds needing nothing. A pin without the setup room for the cell keeps its slack and is listed.
 # Only new cells move, and nets on them lose their wires for the incremental route.
+set skipped_file [open $build/reports/hold_${mode}_no_room.txt w]
+puts $skipped_file "# round\tpin\thold_slack_ps\tsetup_slack_ps\troom_needed_ps"
 for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
   set pins {}
   set skipped 0
@@ -53,7 +98,10 @@ for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
     if {[get_property $pin is_port]} {
       continue
     }
-    if {[get_property $pin slack_max] < $hold_repair_setup_room} {
+    set needed [dict get $room [pin_kind [get_full_name $pin]]]
+    if {[get_property $pin slack_max] < $needed} {
+      puts $skipped_file [format "%d\t%s\t%.2f\t%.2f\t%.1f" $round [get_full_name $pin] [get_property $path slack] \
+        [get_property $pin slack_max] $needed]
       incr skipped
       continue
     }
@@ -106,6 +154,7 @@ for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
 }
 
 write_stage hold
+close $skipped_file
 
 if {[file exists $build/reports/hold_${mode}_drc.rpt] && [regexp {violation type} [read [open $build/reports/hold_${mode}_drc.rpt]]]} {
   error "the hold repair in $mode left router violations"

@@ -2,7 +2,6 @@
 DESIGN_JSON = designs/kochab_gmd_x4.json
 BUILD = build/x4
 FLOW_SETTINGS = flow/kochab_gmd_x4.tcl
-FINAL_FROM = hold
 
 # the whole sign-off run of about 118,000 placed cells on fewer cores, to stay within memory
 SIGNOFF_CORES = 6

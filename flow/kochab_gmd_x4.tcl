@@ -7,9 +7,6 @@ set outline_cell_area 15273.6
 
 # clock tree
 set clock_tree_evening 1
-set macro_clock_plan 1
-set tree_hold_margin 0
 
 # hold recovery
-set hold_macro_allowance 8.0
-set hold_extraction_allowance 3.5
+set hold_repair_setup_bar 10.5

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage pdn
+read_stage spare
 read_sdc $::env(FLOW_SDC)
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers

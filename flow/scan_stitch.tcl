@@ -197,6 +197,18 @@ foreach piece $pieces {
   }
 }
 
+# spare flip-flops
+# each spare register takes the clock of the band that it stands in, so that the tree builder
+# puts it on a leaf of that group and the timer sees it clocked
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    [$inst findITerm CLK] connect [dict get $group_nets [band_of [center_x $inst]]]
+    incr spare_flops
+  }
+}
+puts "spare flip-flops on group clocks $spare_flops"
+
 # block clock pins keep the group gate that synthesis gave them, because the SRAMs hold no scan
 # state and a move to another gate's clock would change their inputs against the netlist
 puts "block clock pins left on their gates [llength $macro_pins]"

@@ -39,18 +39,40 @@ foreach flavor $threshold_flavors {
   }
 }
 
+# spare cells
+# islands on a grid of at most spare_island_pitch over the rows, each with this mix of kind, cell
+# and count, derived in the specification
+set spare_island_pitch 40.0
+set spare_island_width 10.0
+set spare_keep_out 2.0
+set spare_clock_clearance 20.0
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R 4
+  nand3 NAND3x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 4
+  nor3 NOR3x1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 3
+  oai22 OAI22x1_ASAP7_75t_R 3
+  xor2 XOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 4
+  invs INVx4_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 3
+  bufs BUFx4f_ASAP7_75t_R 2
+  dff DFFASRHQNx1_ASAP7_75t_R 2
+  tielo TIELOx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_depth 2
 set port_clock_buffer BUFx8_ASAP7_75t_L
 set port_clock_delay 60.0
 set port_clock_window 12.0
 set port_cluster_size 16
 set clock_skew_bound 30
 set clock_tree_evening 0
-set tree_hold_margin 10
+set tree_hold_margin 0
 
 # hold recovery
 # slack that every endpoint keeps in each mode at both corners, derived in the specification
@@ -58,16 +80,17 @@ set hold_keep_margin 5.0
 
 # allowances on top of the margin for the difference between the flow's extraction and sign-off's
 # at FF, for macro inputs and for every other endpoint
-set hold_macro_allowance 0.0
-set hold_extraction_allowance 0.0
+set hold_macro_allowance 8.0
+set hold_extraction_allowance 3.5
 set hold_repair_cell BUFx2_ASAP7_75t_R
 set hold_repair_rounds 3
-set hold_repair_setup_room 60.0
+
+# setup that a repaired pin keeps at the slow corner, the block's release bar
+set hold_repair_setup_bar 11.1
 
 # macro clock distribution
 # the macros' planned arrival against their group's register mean at the slow corner, derived in
 # the specification
-set macro_clock_plan 0
 set macro_clock_offset -80.0
 set macro_clock_tolerance 5.0
 set macro_clock_tap_reach 80.0
@@ -97,15 +120,116 @@ proc read_libraries {} {
   }
 }
 
+# hold targets at the macros
+# the macros' clock pins take the extraction allowance as extra hold uncertainty on top of the
+# constraints' own, so that every hold repair works to the margin that sign-off needs there
+proc raise_macro_hold {sdc extra} {
+  set values [regexp -all -inline -line {set_clock_uncertainty -hold (\S+)} [read [open $sdc]]]
+  set values [lsort -unique [lmap {match value} $values {set value}]]
+  if {[llength $values] != 1} {
+    error "$sdc gives hold uncertainties '$values', not one value"
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [string map {\\ {}} "[$inst getName]/clk"]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$values + $extra}] [get_pins $pins]
+}
+
 proc read_stage {stage} {
   global build
   read_db $build/$stage/kochab_gmd.odb
   read_libraries
 }
 
+# spares against their plan
+# every planned spare keeps its cell, place and ties, its outputs stay open, and its clock pin
+# joins a clock net once the chains are stitched
+proc check_spare_cells {stage} {
+  global build
+  set plan_file $build/spare/spare_cells.tsv
+  if {$stage in {floorplan scan pdn} || ![file exists $plan_file]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set faults {}
+  set count 0
+  foreach line [split [string trim [read [open $plan_file]]] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign [split $line \t] name cell x y orient island kind
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] ne $cell || [$inst getPlacementStatus] ne "FIRM" || [$inst getOrient] ne $orient
+        || [format %.3f [expr {double([$box xMin]) / $micron}]] ne $x || [format %.3f [expr {double([$box yMin]) / $micron}]] ne $y} {
+      lappend faults "$name is [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getOrient] at [$box xMin] [$box yMin]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && $kind ni {tielo tiehi}} {
+        set expected open
+      } elseif {$pin eq "CLK"} {
+        set expected [expr {$stage in {spare global} ? "open" : "clock"}]
+      } elseif {[$iterm isOutputSignal]} {
+        set expected [dict get {tielo spare_ISLAND_low tiehi spare_ISLAND_high} $kind]
+      } elseif {$pin in {SETN RESETN}} {
+        set expected spare_ISLAND_high
+      } else {
+        set expected spare_ISLAND_low
+      }
+      set expected [string map [list ISLAND $island] $expected]
+      if {$expected eq "open"} {
+        set good [expr {$net_name eq ""}]
+      } elseif {$expected eq "clock"} {
+        set good 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(BUF|CKINV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+              set good 1
+            }
+          }
+        }
+      } else {
+        set good [expr {$net_name eq $expected}]
+      }
+      if {!$good} {
+        lappend faults "$name/$pin on '$net_name', planned $expected"
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_(\w+)_(low|high)$} [$net getName] -> island]} {
+      foreach iterm [$net getITerms] {
+        if {![string match spare_${island}_* [[$iterm getInst] getName]]} {
+          lappend faults "[$net getName] reaches [[$iterm getInst] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "spare cells after $stage: [llength $faults] faults: [lrange $faults 0 9]"
+  }
+  puts "spare cells after $stage: $count as planned"
+}
+
 proc write_stage {stage} {
   global build
   global_connect
+  check_spare_cells $stage
   file mkdir $build/$stage
   write_db $build/$stage/kochab_gmd.odb
   write_def $build/$stage/kochab_gmd.def
