@@ -136,7 +136,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks broadcast-slack
+.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks macro-windows-damaged broadcast-slack
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -192,7 +192,15 @@ HOLD_MARGINS = $(call hold_setting,hold_keep_margin) $(call hold_setting,hold_ex
 TRACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) TRACE_SETTINGS=flow/settings.tcl \
   TRACE_DB=$(FINAL_DIR)/$(TOP).odb
 
-trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.tcl scripts/trace_hold_table.tcl scripts/macro_clocks.tcl
+# each macro's clock window, from its input hold at FF and its writes at SS without the hold
+# buffers' delay, against the block's setup bar
+WINDOW_MARGINS = $(call hold_setting,hold_keep_margin) $(call hold_setting,hold_macro_allowance)
+MACRO_SETUP_BAR = $(call hold_setting,hold_repair_setup_bar)
+TRACE_RUN = $(NAME) at commit $(shell git describe --always --dirty 2>/dev/null || echo unknown) \
+  (make $(if $(filter-out kochab_gmd,$(NAME)),NAME=$(NAME) )trace-clocks)
+
+trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.tcl scripts/trace_hold_table.tcl scripts/macro_clocks.tcl \
+    scripts/macro_windows.tcl scripts/macro_window_table.tcl
 	mkdir -p $(TRACE_DIR)
 	for corner in slow fast; do \
 	  $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_SDC=constraints/$(TOP)_func.sdc $(PNR) scripts/trace_skew.tcl \
@@ -211,3 +219,26 @@ trace-clocks: $(FINAL_DIR)/$(TOP).def scripts/trace_skew.tcl scripts/trace_hold.
 	  grep -E '^(group|macro|u_)' $(TRACE_DIR)/macros_$$corner.log > $(TRACE_DIR)/macros_$$corner.tsv; \
 	done
 	tclsh scripts/trace_hold_table.tcl $(TRACE_DIR) $(HOLD_MARGINS) | tee $(TRACE_DIR)/hold_table.txt
+	for corner in slow fast; do \
+	  rm -f $(TRACE_DIR)/windows_$$corner.tsv; \
+	  $(TRACE_ENV) TRACE_CORNER=$$corner TRACE_SDC=constraints/$(TOP)_func.sdc TRACE_OUT=$(TRACE_DIR)/windows_$$corner.tsv \
+	    $(PNR) scripts/macro_windows.tcl > $(TRACE_DIR)/windows_$$corner.log 2>&1 || { tail -20 $(TRACE_DIR)/windows_$$corner.log; exit 1; }; \
+	done
+	tclsh scripts/macro_window_table.tcl $(TRACE_DIR)/windows_slow.tsv $(TRACE_DIR)/windows_fast.tsv \
+	  $(WINDOW_MARGINS) $(MACRO_SETUP_BAR) "$(TRACE_RUN)" $(TRACE_DIR)/macro_windows.rst
+
+# the window table must refuse a trace with one macro left out
+WINDOWS_DAMAGED = $(TRACE_DIR)/windows_damaged
+
+macro-windows-damaged: $(TRACE_DIR)/windows_slow.tsv $(TRACE_DIR)/windows_fast.tsv scripts/macro_window_table.tcl
+	mkdir -p $(WINDOWS_DAMAGED)
+	tclsh scripts/macro_window_table.tcl $(TRACE_DIR)/windows_slow.tsv $(TRACE_DIR)/windows_fast.tsv \
+	  $(WINDOW_MARGINS) $(MACRO_SETUP_BAR) "$(TRACE_RUN)" $(WINDOWS_DAMAGED)/intact.rst
+	awk -F '\t' '$$1 == "macro" && $$2 != "name" && !done { done = 1; next } 1' $(TRACE_DIR)/windows_fast.tsv \
+	  > $(WINDOWS_DAMAGED)/windows_fast.tsv
+	! cmp -s $(TRACE_DIR)/windows_fast.tsv $(WINDOWS_DAMAGED)/windows_fast.tsv
+	if tclsh scripts/macro_window_table.tcl $(TRACE_DIR)/windows_slow.tsv $(WINDOWS_DAMAGED)/windows_fast.tsv \
+	    $(WINDOW_MARGINS) $(MACRO_SETUP_BAR) "$(TRACE_RUN)" $(WINDOWS_DAMAGED)/damaged.rst > $(WINDOWS_DAMAGED)/run.log 2>&1; then \
+	  echo "the window table was written with a macro missing"; exit 1; \
+	fi
+	cat $(WINDOWS_DAMAGED)/run.log
