@@ -23,11 +23,69 @@ proc read_extraction {} {
   read_spef $build/hold/extracted_$mode.spef
 }
 
+# incremental route
+# cells that keep their place and size are locked, so that only new and resized cells move, and
+# every net on a changed cell loses its wires for the incremental route
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+proc route_changes {before} {
+  global build mode
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+        && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rerouted [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/hold_${mode}_drc.rpt -droute_end_iter 64 -verbose 0
+  read_extraction
+}
+
 file mkdir $build/hold
 read_extraction
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "mode $mode: setup slack $setup_slack, hold slack $hold_slack"
+
+# slew and setup recovery
+# the trim hands the loads of removed strings back to their drivers, which slows some paths, and
+# the routed repair's hold buffers may drive long wires, so slew and setup are repaired in this
+# mode's constraints before hold
+set before [cell_states]
+global_route -start_incremental
+repair_design
+if {$setup_slack < $hold_setup_target} {
+  repair_timing -setup -setup_margin $hold_setup_target
+}
+route_changes $before
+puts "mode $mode after slew and setup recovery: setup slack [sta::worst_slack -max], hold slack [sta::worst_slack -min]"
 
 # repair cell delay
 # the setup room that a pin needs is the repair cell's delay at the slow corner plus the setup bar,
@@ -87,7 +145,6 @@ dict for {kind values} $delays {
 # every endpoint under the margin gets a delay cell of its own in front of its pin, round by round on
 # routed parasitics, because the resizer's hold repair buffered thousands of endpoints that the trace
 # finds needing nothing. A pin without the setup room for the cell keeps its slack and is listed.
-# Only new cells move, and nets on them lose their wires for the incremental route.
 set skipped_file [open $build/reports/hold_${mode}_no_room.txt w]
 puts $skipped_file "# round\tpin\thold_slack_ps\tsetup_slack_ps\troom_needed_ps"
 for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
@@ -111,13 +168,7 @@ for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
   if {![llength $pins]} {
     break
   }
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  set before [cell_states]
   global_route -start_incremental
   set micron [$block getDbUnitsPerMicron]
   foreach pin $pins {
@@ -127,29 +178,7 @@ for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
     insert_buffer -buffer_cell $hold_repair_cell -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name hold_$mode -net_name hold_$mode
   }
-  detailed_placement
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    } elseif {![dict exists $before [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets rerouted [dict size $touched]"
-  global_route -end_incremental
-  detailed_route -output_drc $build/reports/hold_${mode}_drc.rpt -droute_end_iter 64 -verbose 0
-  read_extraction
+  route_changes $before
   puts "mode $mode after round $round: setup slack [sta::worst_slack -max], hold slack [sta::worst_slack -min]"
 }
 

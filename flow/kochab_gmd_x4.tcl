@@ -5,8 +5,5 @@ set config_name kochab_gmd_x4
 # the outline stays 389.88 x 194.94 um: a later netlist does not move it.
 set outline_cell_area 15273.6
 
-# clock tree
-set clock_tree_evening 1
-
 # hold recovery
 set hold_repair_setup_bar 10.5

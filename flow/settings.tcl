@@ -44,7 +44,9 @@ foreach flavor $threshold_flavors {
 # and count, derived in the specification
 set spare_island_pitch 40.0
 set spare_island_width 10.0
+set spare_island_min_width 4.0
 set spare_keep_out 2.0
+set spare_macro_clearance 5.0
 set spare_clock_clearance 20.0
 set spare_mix {
   nand2 NAND2x1_ASAP7_75t_R 4
@@ -71,7 +73,7 @@ set port_clock_delay 60.0
 set port_clock_window 12.0
 set port_cluster_size 16
 set clock_skew_bound 30
-set clock_tree_evening 0
+set clock_tree_evening 1
 set tree_hold_margin 0
 
 # hold recovery
@@ -85,8 +87,10 @@ set hold_extraction_allowance 3.5
 set hold_repair_cell BUFx2_ASAP7_75t_R
 set hold_repair_rounds 3
 
-# setup that a repaired pin keeps at the slow corner, the block's release bar
+# setup that a repaired pin keeps at the slow corner, the block's release bar, and the setup that
+# each mode is repaired to after the trim
 set hold_repair_setup_bar 11.1
+set hold_setup_target 15.0
 
 # macro clock distribution
 # the macros' planned arrival against their group's register mean at the slow corner, derived in

@@ -28,8 +28,26 @@ foreach inst [$block getInsts] {
 }
 
 # keep-outs
-# the channel mouths stay free for the bank buses, and the clock inputs' corner for the root
+# the channel mouths stay free for the bank buses, the macros' pin faces for their wires and the
+# clock inputs' corner for the root
 set keep_outs {}
+set grow [expr {int($spare_macro_clearance * $micron)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lappend keep_outs [list [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]] - $grow}] \
+    [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]] - $grow}] \
+    [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] + $grow}] \
+    [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]] + $grow}]]
+}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set grow [expr {int($spare_keep_out * $micron)}]
@@ -76,10 +94,11 @@ foreach {kind master count} $spare_mix {
 
 # islands
 # each island stands on the row piece nearest its grid point, and its cells fill the rows
-# nearest that point within a strip of spare_island_width
+# nearest that point within a strip of spare_island_width, or of the piece where it is narrower
 set plan {}
 set islands 0
-set width [expr {int($spare_island_width * $micron)}]
+set island_width [expr {int($spare_island_width * $micron)}]
+set narrowest [expr {int($spare_island_min_width * $micron)}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set gx0 [expr {[$core xMin] + $column * $pitch_x}]
@@ -96,19 +115,20 @@ for {set row 0} {$row < $rows} {incr row} {
       if {$y0 < $gy0 || $y1 > $gy1 || $x1 <= $gx0 || $x0 >= $gx1} {
         continue
       }
+      set width [expr {min($island_width, $x1 - $x0)}]
       set x [expr {max($x0 + $width / 2, min($x1 - $width / 2, max($gx0, min($gx1, $cx))))}]
-      if {$x1 - $x0 < $width || [kept_out [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1]} {
+      if {$width < $narrowest || [kept_out [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1]} {
         continue
       }
       set distance [expr {abs($x - $cx) + abs(($y0 + $y1) / 2.0 - $cy)}]
       if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $x [expr {($y0 + $y1) / 2.0}]]
+        set best [list $distance $x [expr {($y0 + $y1) / 2.0}] $width]
       }
     }
     if {![llength $best]} {
       continue
     }
-    lassign $best -> ax ay
+    lassign $best -> ax ay width
     set island "r${row}c${column}"
 
     # rows nearest the anchor
@@ -117,7 +137,7 @@ for {set row 0} {$row < $rows} {incr row} {
       lassign $piece x0 y0 x1 y1
       set left [expr {max($x0, int($ax - $width / 2))}]
       set right [expr {min($x1, int($ax + $width / 2))}]
-      if {$right - $left < $width / 2 || [kept_out $left $y0 $right $y1] || $y0 < $gy0 || $y1 > $gy1} {
+      if {$right - $left < $width * 0.9 || [kept_out $left $y0 $right $y1] || $y0 < $gy0 || $y1 > $gy1} {
         continue
       }
       lappend candidates [list [expr {abs(($y0 + $y1) / 2.0 - $ay)}] $piece $left $right]
