@@ -136,7 +136,7 @@ signoff: flow $(SRAM_VIEWS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) -D workload=shift --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_shift || status=1; \
-	for check in xcheck check-floorplan check-clocks check-cells scan-shift trace-clocks; do $(MAKE) $$check || status=1; done; \
+	for check in xcheck check-floorplan check-clocks check-cells spare-cells scan-shift trace-clocks; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # the two configurations side by side, each step a fresh make, so that it sees the files of the
@@ -164,6 +164,7 @@ ci-configuration:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) spare-cells
 
 # the four-lane derivative's targets, each run in its own build folder
 x4-%: FORCE

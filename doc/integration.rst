@@ -39,6 +39,9 @@ Views
    * - scan chains
      - ``kochab_gmd.chains``
      - chain, group, shift phase, pins, flop order, inversions and length
+   * - spare cells
+     - ``kochab_gmd.spares``
+     - every spare cell's instance, cell, placement point in um (the lower-left corner, as in DEF) and DEF orientation, tab-separated
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +59,12 @@ Views
      - the GDS read in KLayout, its outline equal to the abstract's and every pin drawn and labelled on its layer
    * - pin table
      - the pin table (``doc/pins.rst``) equal to the one generated from the abstract
+   * - spare cells
+     - every listed spare present in the routed DEF with that cell, placement point and orientation, and every ``spare_*`` instance of the DEF listed
+   * - scan chains
+     - the chain file consistent in itself (positions, lengths, inversion of each chain's last flop, no flop twice), the chain numbers, groups, phases, pins and scan flop count equal to release 2.0's, and a report of what changed since release 2.0 for each chain and group
 
-``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, the netlist's module given the other block's name, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the design of a SPEF given the other block's name, the outline of the GDS moved by 1 um) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
+``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, the netlist's module given the other block's name, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the design of a SPEF given the other block's name, the outline of the GDS moved by 1 um, one spare cell listed 1 um east of its place, the first flop of chain 0 removed from the chain file) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
 
 Placement
 ---------
@@ -159,6 +166,8 @@ In shift, ``scan_mode`` and ``scan_en`` are high and every SRAM enable is held l
 
 After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped and reset the block through ``rst_n`` before functional traffic.
 
+Release 2.1 places the spare cells before the registers, so its chains keep their numbers, groups, phases, pins and lengths but not their members, order or inversions, and test patterns must be generated again from its chain file. The hand-off read-back compares the chain file with a digest of release 2.0's (``runs/chains/kochab_gmd_2.0.tsv``, written by ``make chain-reference`` from the layout with routed DEF sha256 00bad772a4d5) and reports, for each chain, its length and whether its members, its order and its flops' inversions changed, and for each group its register count and whether its members changed. The digest holds a hash of each chain's sorted members, of its order and of its flops with their inversions, because those decide whether a pattern still applies, and the whole release 2.0 chain file would add about 1 MB a block to the repository. The same script, given a full chain file as the reference, also counts the flops gained, lost and moved and the inversions changed in each chain.
+
 Four-lane derivative
 --------------------
 
@@ -234,6 +243,9 @@ Views of the derivative
    * - scan chains
      - ``kochab_gmd_x4.chains``
      - none
+   * - spare cells
+     - ``kochab_gmd_x4.spares``
+     - none, and its chain file is compared with ``runs/chains/kochab_gmd_x4_2.0.tsv`` (routed DEF sha256 7372055b2350)
 
 The abstract, bump sites and netlist are written under the new name from the routed database. The timing models, parasitics and GDS come from the final stage of the flow under the top module's name, and the hand-off renames copies of them, because the final stage's scripts are inputs of the layout. Each rename must change exactly the lines that name the block, or the build stops. The released block's views keep the name ``kochab_gmd`` and are built as before.
 

@@ -136,7 +136,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells scan-shift scan-shift-damaged trace-clocks macro-windows-damaged broadcast-slack
+.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells spare-cells spare-cells-damaged scan-shift scan-shift-damaged trace-clocks macro-windows-damaged broadcast-slack
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -161,6 +161,34 @@ check-clocks: $(FINAL_DIR)/$(TOP).def scripts/check_clocks.tcl
 # SLVT share and hold buffer area on the final layout
 check-cells: $(FINAL_DIR)/$(TOP).def scripts/check_cells.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FINAL_DEF=$(FINAL_DIR)/$(TOP).def $(OPENROAD) -exit -no_splash scripts/check_cells.tcl
+
+# spare cells on the final layout against the flow's plan
+SPARE_FROM ?= $(FINAL_DIR)
+SPARE_PLAN ?= $(FLOW_DIR)/spare/spare_cells.tsv
+SPARE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_PLAN=$(SPARE_PLAN) SPARE_CHAINS=$(SPARE_FROM)/$(TOP).chains
+
+spare-cells: $(SPARE_FROM)/$(TOP).def scripts/spare_cells.tcl
+	$(SPARE_ENV) SPARE_DEF=$< $(OPENROAD) -exit -no_splash scripts/spare_cells.tcl
+
+# the check must fail on a copy of the layout with one spare moved and another's input left open,
+# and on one with a spare flip-flop removed, naming each fault
+SPARE_DAMAGED = $(BUILD)/spare_damaged
+
+spare-cells-damaged: $(SPARE_FROM)/$(TOP).def scripts/spare_cells.tcl scripts/spare_cells_damage.tcl
+	rm -rf $(SPARE_DAMAGED)
+	mkdir -p $(SPARE_DAMAGED)
+	for damage in moved removed; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DAMAGE=$$damage DAMAGE_FROM=$< DAMAGE_DIR=$(SPARE_DAMAGED) \
+	    $(OPENROAD) -exit -no_splash scripts/spare_cells_damage.tcl > $(SPARE_DAMAGED)/$$damage.damage.log 2>&1 \
+	    || { tail -20 $(SPARE_DAMAGED)/$$damage.damage.log; exit 1; }; \
+	  if $(SPARE_ENV) SPARE_DEF=$(SPARE_DAMAGED)/$$damage.def $(OPENROAD) -exit -no_splash scripts/spare_cells.tcl \
+	      > $(SPARE_DAMAGED)/$$damage.log 2>&1; then \
+	    echo "the spare check passed with a spare $$damage"; exit 1; \
+	  fi; \
+	  while read -r expected; do \
+	    grep -F -- "$$expected" $(SPARE_DAMAGED)/$$damage.log || { echo "no fault naming '$$expected'"; exit 1; }; \
+	  done < $(SPARE_DAMAGED)/$$damage.expected; \
+	done
 
 # every chain flushed on the final netlist
 scan-shift: $(FINAL_DIR)/$(TOP).v

@@ -9,9 +9,9 @@ HANDOFF_NAME ?= $(NAME)
 HANDOFF_COPIES = $(HANDOFF_NAME).gds $(HANDOFF_NAME).chains $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib $(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_WRITTEN = $(HANDOFF_NAME).lef $(HANDOFF_NAME).bumps $(HANDOFF_NAME).v
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_SDC))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_SDC) $(HANDOFF_NAME).spares)
 
-.PHONY: handoff check-handoff check-handoff-damaged pin-table
+.PHONY: handoff check-handoff check-handoff-damaged pin-table chain-reference
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -91,6 +91,13 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_WRITTEN)) &: $(HANDOFF_FROM)/$(TOP).odb fl
 	HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views.log; rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_WRITTEN)); exit 1; }
 
+# spare cells as placed, for metal-only changes
+$(HANDOFF_DIR)/$(HANDOFF_NAME).spares: $(HANDOFF_FROM)/$(TOP).odb flow/handoff_spares.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SPARES=$@ $(PNR_SINGLE) flow/handoff_spares.tcl > $(HANDOFF_LOGS)/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/spares.log; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/spares.log
+
 # the pin table of the documents, generated from the abstract
 PIN_TABLE ?= doc/pins.rst
 PIN_TABLE_TARGET ?= pin-table
@@ -105,8 +112,8 @@ READBACK_DIR ?= $(HANDOFF_DIR)
 READBACK_LOGS = $(READBACK_DIR)/logs
 READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=$(THREADS) SEQ_LIB_DIR=$(HANDOFF_LIBS) \
   READBACK_DESIGN=$(HANDOFF_NAME) READBACK_NETLIST=$(READBACK_DIR)/$(HANDOFF_NAME).v
-READBACK_CHECKS = check-handoff-lef check-handoff-gds check-handoff-pins check-handoff-corners \
-  $(addprefix check-handoff-lib-,$(HANDOFF_CORNERS)) $(addprefix check-handoff-sdc-,$(HANDOFF_MODES))
+READBACK_CHECKS = check-handoff-lef check-handoff-gds check-handoff-pins check-handoff-corners check-handoff-spares \
+  check-handoff-chains $(addprefix check-handoff-lib-,$(HANDOFF_CORNERS)) $(addprefix check-handoff-sdc-,$(HANDOFF_MODES))
 
 .PHONY: $(READBACK_CHECKS)
 
@@ -156,6 +163,25 @@ check-handoff-pins:
 	$(PYTHON) scripts/handoff_pins.py $(READBACK_DIR)/$(HANDOFF_NAME).lef $(READBACK_LOGS)/pins.rst "make $(PIN_TABLE_TARGET)"
 	diff -u $(PIN_TABLE) $(READBACK_LOGS)/pins.rst
 
+# the spare-cell list against the layout
+check-handoff-spares:
+	$(call readback,spares,READBACK_KIT_LEFS="$(LAYOUT_LEFS)" READBACK_LAYOUT=$(HANDOFF_FROM)/$(TOP).def \
+	  READBACK_SPARES=$(READBACK_DIR)/$(HANDOFF_NAME).spares $(OPENROAD) -exit -no_splash flow/readback_spares.tcl)
+
+# what moved in the chains since release 2.0, against a digest of its chain file, because patterns
+# made from that file hold only for chains whose members, order and inversion are unchanged
+CHAIN_RELEASE = 2.0
+CHAIN_REFERENCE = runs/chains/$(HANDOFF_NAME)_$(CHAIN_RELEASE).tsv
+
+check-handoff-chains:
+	@mkdir -p $(READBACK_LOGS)
+	$(PYTHON) flow/readback_chains.py compare $(READBACK_DIR)/$(HANDOFF_NAME).chains $(CHAIN_REFERENCE) 2>&1 | tee $(READBACK_LOGS)/chains.log
+
+# the digest of a released chain file, written once at its release
+chain-reference: $(HANDOFF_FROM)/$(TOP).chains flow/readback_chains.py
+	layout=$$(sha256sum $(HANDOFF_FROM)/$(TOP).def | cut -c1-12); \
+	$(PYTHON) flow/readback_chains.py digest $< "$(HANDOFF_NAME).chains of release $(CHAIN_RELEASE), routed DEF sha256 $$layout" > $(CHAIN_REFERENCE)
+
 # every read-back must fail on a copy of the views with one of them damaged
 DAMAGED_DIR = $(HANDOFF_DIR)/damaged
 VIEW = $(HANDOFF_DIR)/$(HANDOFF_NAME)
@@ -165,7 +191,7 @@ OTHER_NAME = $(if $(filter $(TOP),$(HANDOFF_NAME)),kochab_gmd_x4,$(TOP))
 
 check-handoff-damaged: handoff
 	rm -rf $(DAMAGED_DIR)
-	for damage in lef module lib corners sdc delay spef gds; do \
+	for damage in lef module lib corners sdc delay spef gds spares chains; do \
 	  mkdir -p $(DAMAGED_DIR)/$$damage; ln -s $(abspath $(HANDOFF_VIEWS)) $(DAMAGED_DIR)/$$damage/; \
 	done
 	rm $(DAMAGED_DIR)/lef/$(HANDOFF_NAME).lef
@@ -189,12 +215,19 @@ check-handoff-damaged: handoff
 	rm $(DAMAGED_DIR)/spef/$(HANDOFF_NAME)_slow.spef
 	sed '1,20s/^\*DESIGN .*/*DESIGN "$(OTHER_NAME)"/' $(VIEW)_slow.spef > $(DAMAGED_DIR)/spef/$(HANDOFF_NAME)_slow.spef
 	! cmp -s $(VIEW)_slow.spef $(DAMAGED_DIR)/spef/$(HANDOFF_NAME)_slow.spef
+	rm $(DAMAGED_DIR)/spares/$(HANDOFF_NAME).spares
+	awk -F '\t' -v OFS='\t' '!/^#/ && !done { $$3 += 1; done = 1 } 1' $(VIEW).spares > $(DAMAGED_DIR)/spares/$(HANDOFF_NAME).spares
+	! cmp -s $(VIEW).spares $(DAMAGED_DIR)/spares/$(HANDOFF_NAME).spares
+	rm $(DAMAGED_DIR)/chains/$(HANDOFF_NAME).chains
+	sed '0,/^cell /{/^cell /d}' $(VIEW).chains > $(DAMAGED_DIR)/chains/$(HANDOFF_NAME).chains
+	! cmp -s $(VIEW).chains $(DAMAGED_DIR)/chains/$(HANDOFF_NAME).chains
 	rm $(DAMAGED_DIR)/gds/$(HANDOFF_NAME).gds
 	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds=$(VIEW).gds \
 	  -rd out_file=$(DAMAGED_DIR)/gds/$(HANDOFF_NAME).gds -r flow/readback_shift_outline.py
 	# the views are built by now, so the inner runs leave them as they stand
 	status=0; \
-	for run in lef:lef lef:pins module:lef lib:lib-slow corners:corners sdc:sdc-func delay:sdc-func spef:sdc-func gds:gds; do \
+	for run in lef:lef lef:pins module:lef lib:lib-slow corners:corners sdc:sdc-func delay:sdc-func spef:sdc-func gds:gds \
+	    spares:spares chains:chains; do \
 	  damage=$${run%%:*}; check=check-handoff-$${run#*:}; \
 	  if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o handoff $$check READBACK_DIR=$(DAMAGED_DIR)/$$damage \
 	      > $(DAMAGED_DIR)/$$damage/$$check.out 2>&1; then \
