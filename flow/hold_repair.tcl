@@ -34,7 +34,7 @@ proc cell_states {} {
   return $states
 }
 
-proc route_changes {before} {
+proc route_changes {before {rewired {}}} {
   global build mode
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -55,6 +55,12 @@ proc route_changes {before} {
           dict set touched [$net getName] $net
         }
       }
+    }
+  }
+  foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -78,13 +84,76 @@ puts "mode $mode: setup slack $setup_slack, hold slack $hold_slack"
 # the trim hands the loads of removed strings back to their drivers, which slows some paths, and
 # the routed repair's hold buffers may drive long wires, so slew and setup are repaired in this
 # mode's constraints before hold
+proc pin_delay {inst kind} {
+  set values {}
+  foreach edge {rise fall} {
+    set input [get_property [get_pins [string map {\\ {}} [$inst getName]]/A] arrival_${kind}_$edge]
+    set output [get_property [get_pins [string map {\\ {}} [$inst getName]]/Y] arrival_${kind}_$edge]
+    if {[string is double -strict $input] && [string is double -strict $output] && abs($input) < 1e6 && abs($output) < 1e6} {
+      lappend values [expr {$output - $input}]
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : 0.0}]
+}
+
 set before [cell_states]
 global_route -start_incremental
 repair_design
+
+# hold chain shortening
+# where a path misses the setup target, the hold buffers in the single-load chain in front of its
+# endpoint go one at a time, largest slow-corner delay first, while the endpoint keeps its hold
+# repair target and a cushion for the other modes at the fast corner without them
+set rewired {}
+set shortened 0
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_setup_target] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set hold_slack [get_property $pin slack_min]
+  if {![llength $chain] || ![string is double -strict $hold_slack]} {
+    continue
+  }
+  set ordered [lsort -real -decreasing -index 0 [lmap inst $chain {list [pin_delay $inst max] $inst}]]
+  foreach entry $ordered {
+    set inst [lindex $entry 1]
+    set fast [pin_delay $inst min]
+    if {$hold_slack - $fast < $repair_margin + $hold_shortening_cushion} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    lappend rewired [$input getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set hold_slack [expr {$hold_slack - $fast}]
+    incr shortened
+  }
+}
+puts "mode $mode: $shortened hold buffers taken out of chains short of setup"
+
 if {$setup_slack < $hold_setup_target} {
   repair_timing -setup -setup_margin $hold_setup_target
 }
-route_changes $before
+route_changes $before $rewired
 puts "mode $mode after slew and setup recovery: setup slack [sta::worst_slack -max], hold slack [sta::worst_slack -min]"
 
 # repair cell delay

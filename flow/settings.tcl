@@ -91,6 +91,7 @@ set hold_repair_rounds 3
 # each mode is repaired to after the trim
 set hold_repair_setup_bar 11.1
 set hold_setup_target 15.0
+set hold_shortening_cushion 5.0
 
 # macro clock distribution
 # the macros' planned arrival against their group's register mean at the slow corner, derived in
