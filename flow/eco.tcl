@@ -11,9 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc read_extraction {} {
-  global platform build
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco/extracted.spef
+  global build
+  write_def $build/eco/extracted.def
+  extract_def $build/eco/extracted.def $build/eco/extracted.spef
   read_spef $build/eco/extracted.spef
 }
 

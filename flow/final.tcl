@@ -52,7 +52,7 @@ write_abstract_lef -bloat_occupied_layers $final/kochab_gmd.lef
 
 # parasitics
 # both corners get the same extraction, because the kit has one set of rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_def $final/kochab_gmd.def $build/final_extracted.spef
 foreach corner [dict keys $corner_process] {
-  write_spef $final/kochab_gmd_$corner.spef
+  file copy -force $build/final_extracted.spef $final/kochab_gmd_$corner.spef
 }

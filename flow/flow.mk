@@ -11,7 +11,7 @@ KLAYOUT ?= klayout
 FINAL_FROM ?= hold
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) FINAL_DIR=$(FINAL_DIR) \
-  THREADS=$(THREADS) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FINAL_FROM=$(FINAL_FROM)
+  THREADS=$(THREADS) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FINAL_FROM=$(FINAL_FROM) OPENROAD=$(OPENROAD)
 
 # runs each script of a stage on the checkpoint of the one before, with its own log; a stage
 # that fails after writing its checkpoint loses it, so that the next make runs it again
@@ -69,8 +69,8 @@ $(FLOW_DIR)/route/$(TOP).odb: $(FLOW_DIR)/route.sha256
 	$(call run_scripts,route)
 
 # routed repair
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard signoff/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl
-$(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard signoff/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl
+$(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(OPENROAD)
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
 	$(STAMP)
 
@@ -83,8 +83,8 @@ $(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sha256
 HOLD_MODES = func capture shift
 HOLD_SDC = $(foreach mode,$(HOLD_MODES),constraints/$(TOP)_$(mode).sdc)
 
-$(FLOW_DIR)/hold.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(HOLD_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/hold_repair.tcl scripts/trace_hold.tcl
-$(FLOW_DIR)/hold.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR)
+$(FLOW_DIR)/hold.sha256: STAMP_INPUTS = $(FLOW_DIR)/eco/$(TOP).odb $(HOLD_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/hold_repair.tcl flow/extract.tcl scripts/trace_hold.tcl
+$(FLOW_DIR)/hold.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(OPENROAD)
 $(FLOW_DIR)/hold.sha256: $(FLOW_DIR)/eco/$(TOP).odb FORCE
 	$(STAMP)
 
@@ -112,7 +112,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(TOP).odb $(VIEW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/final.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
+$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(TOP).odb $(VIEW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/final.tcl flow/extract.tcl flow/timing_view.tcl flow/gds_merge.py flow/picture.tcl
 $(FLOW_DIR)/final.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(KLAYOUT) $(OPENROAD)
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/$(FINAL_FROM)/$(TOP).odb FORCE
 	$(STAMP)

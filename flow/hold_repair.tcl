@@ -17,9 +17,9 @@ set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc read_extraction {} {
-  global platform build mode
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/hold/extracted_$mode.spef
+  global build mode
+  write_def $build/hold/extracted_$mode.def
+  extract_def $build/hold/extracted_$mode.def $build/hold/extracted_$mode.spef
   read_spef $build/hold/extracted_$mode.spef
 }
 

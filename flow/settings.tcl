@@ -80,10 +80,11 @@ set tree_hold_margin 0
 # slack that every endpoint keeps in each mode at both corners, derived in the specification
 set hold_keep_margin 5.0
 
-# allowances on top of the margin for the difference between the flow's extraction and sign-off's
-# at FF, for macro inputs and for every other endpoint
-set hold_macro_allowance 8.0
-set hold_extraction_allowance 3.5
+# allowances on top of the margin for the difference between the flow's timing and sign-off's at FF,
+# for macro inputs and for every other endpoint; the flow extracts as sign-off does, and the two
+# timers still differ by up to 0.22 ps
+set hold_macro_allowance 0.5
+set hold_extraction_allowance 0.5
 set hold_repair_cell BUFx2_ASAP7_75t_R
 set hold_repair_rounds 3
 
@@ -243,6 +244,14 @@ proc write_stage {stage} {
 proc set_layer_values {} {
   global platform
   source $platform/setRC.tcl
+}
+
+# routed parasitics
+# Parasitics come from the open extractor that sign-off runs, because the layout tool's own extractor
+# reads the same rules with about 8% more capacitance and put bank hold up to 13 ps above sign-off's.
+proc extract_def {def spef} {
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(OPENROAD) -no_init -no_splash -exit -threads 1 \
+    flow/extract.tcl > [file rootname $spef]_extract.log 2>@1
 }
 
 # a derivative's own settings, read last so that they replace these
