@@ -136,7 +136,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py
 $(FINAL_DIR)/$(TOP).chains: $(FLOW_DIR)/place/$(TOP).odb
 
 # stage names
-.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells spare-cells spare-cells-damaged scan-shift scan-shift-damaged trace-clocks macro-windows-damaged broadcast-slack
+.PHONY: floorplan place cts route eco hold final chains check-floorplan check-clocks check-cells spare-cells spare-cells-damaged spare-picture scan-shift scan-shift-damaged trace-clocks macro-windows-damaged broadcast-slack
 floorplan: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
@@ -189,6 +189,11 @@ spare-cells-damaged: $(SPARE_FROM)/$(TOP).def scripts/spare_cells.tcl scripts/sp
 	    grep -F -- "$$expected" $(SPARE_DAMAGED)/$$damage.log || { echo "no fault naming '$$expected'"; exit 1; }; \
 	  done < $(SPARE_DAMAGED)/$$damage.expected; \
 	done
+
+# the spare islands over the cells and macros of the final layout
+spare-picture: $(FINAL_DIR)/$(TOP).def flow/spare_picture.py
+	$(KLAYOUT) -zz -rd in_def=$< -rd out_png=$(FINAL_DIR)/$(TOP)_spares.png -rd width_px=1200 \
+	  -rd lef_files="$(filter %.lef,$(LAYOUT_LEFS))" -r flow/spare_picture.py
 
 # every chain flushed on the final netlist
 scan-shift: $(FINAL_DIR)/$(TOP).v
