@@ -181,7 +181,7 @@ set headers {
   "Window at FF, ahead of register mean (ps)"
   "Arrival kept"
 }
-set caption [format "Macro clock windows of %s, on the final stage's parasitics (%s, %s) from the flow's own extraction, not sign-off's. The late edge keeps %.1f ps of hold margin and allowance at FF without the hold buffers' delay, and the early edge keeps the %+.1f ps setup bar at SS." \
+set caption [format "Macro clock windows of %s, on the final stage's parasitics (%s, %s) extracted as sign-off extracts. The late edge keeps %.1f ps of hold margin and allowance at FF without the hold buffers' delay, and the early edge keeps the %+.1f ps setup bar at SS." \
   $run [dict get $slow parasitics] [dict get $fast parasitics] $keep $setup_bar]
 
 set text [list ".. list-table:: $caption" "   :header-rows: 1" ""]
