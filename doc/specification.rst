@@ -314,7 +314,20 @@ VECTORS beat k writes one 39-bit word ``{7'b0, mvy, mvx}`` into each of the four
 Clocks and reset
 ----------------
 
-Every register is clocked through ``clk`` or ``scan_clk`` at a root clock mux (select ``scan_mode`` and ``scan_en``), then one of four group gates, then the functional clock gates. Group gate g is enabled outside shift and, in shift, when a two-bit phase counter on ``scan_clk`` equals g. The counter is cleared asynchronously while ``scan_en`` is low, because ``scan_clk`` may be stopped then and a synchronous clear would never act, so a counter that powers up at another value would shift the groups one or more edges late. Group g therefore shifts on ``scan_clk`` edges 4n + g, at 100 MHz, a quarter of a group period after group g - 1. The counter leaves the block as ``scan_phase``, the phase of the divided group clocks at the boundary, for the test controller. Its two flops sit behind the wrapper ``gmd_clear_flop``, are the only registers with an asynchronous pin, and are not scanned. Functional clock gates take ``scan_mode`` as their test enable, so they are open in shift and capture. ``scan_en`` is left free in the flow's constraints, so placement repair gives it a buffer tree for slew and hold repair lengthens its branches. On the layout of sign-off 6 it reaches the scan flops' SE pins through 1,169 buffers and inverters in up to 27 levels.
+Every register is clocked through ``clk`` or ``scan_clk`` at a root clock mux (select ``scan_mode`` and ``scan_en``), then one of four group gates, then the functional clock gates. Group gate g is enabled outside shift and, in shift, when a two-bit phase counter on ``scan_clk`` equals g. The counter is cleared asynchronously while ``scan_en`` is low, because ``scan_clk`` may be stopped then and a synchronous clear would never act, so a counter that powers up at another value would shift the groups one or more edges late. Group g therefore shifts on ``scan_clk`` edges 4n + g, at 100 MHz, a quarter of a group period after group g - 1. The counter leaves the block as ``scan_phase``, the phase of the divided group clocks at the boundary, for the test controller. Its two flops sit behind the wrapper ``gmd_clear_flop`` and are not scanned. They and the spare flip-flops are the only registers with an asynchronous pin: Functional clock gates take ``scan_mode`` as their test enable, so they are open in shift and capture. ``scan_en`` is left free in the flow's constraints, so placement repair gives it a buffer tree for slew and hold repair lengthens its branches. On the layout of sign-off 6 it reaches the scan flops' SE pins through 1,169 buffers and inverters in up to 27 levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Asynchronous pins
+     - Use
+   * - ``u_clock_control.g_phase[0]`` and ``[1]`` (``gmd_clear_flop``)
+     - clear, from ``scan_en`` low
+     - shift phase counter
+   * - ``spare_<island>_dff_0`` and ``_1`` of each island (64 a block)
+     - set and reset, both tied inactive
+     - spare registers for metal-only changes (Spare cells)
 
 ``rst_n`` is synchronized by two flip-flops and then drives a registered tree. Every other register uses a synchronous reset, and only control registers are reset. ``gmd_clock_gate`` ORs its reset into its enable so that the reset reaches the registers behind a closed gate. The port registers take reset from an earlier stage of the tree and keep it until the logic behind them has left reset, as the interface document states.
 
@@ -407,15 +420,125 @@ The rates are those of ``make sram-rates`` on the sign-off 8 bench. Every bank i
 Clock tree
 ----------
 
-``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the layout of sign-off 7 the mean latency from the ``clk`` pin to each group's registers is 393.6 to 409.5 ps at the slow corner and 243.1 to 252.9 ps at the fast corner, and the registers of one group spread by 7.4 to 49.5 ps (``make check-clocks`` on that layout).
+``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the layout of commit be962d5 the mean latency from the ``clk`` pin to each group's registers is 447.8 to 452.9 ps at the slow corner and 281.9 to 288.7 ps at the fast corner, and the registers of one group spread by 9.4 to 20.5 ps at the slow corner and 7.2 to 17.8 ps at the fast one (``make check-clocks`` on that layout).
 
-The SRAMs hold their inputs 50 ps after the clock edge at every corner, while a register and a short path meet that at the fast corner only with hold buffers, which cost two to three times their fast-corner delay in setup at the slow corner. Each SRAM clock pin is therefore taken off its tree while the tree is built and joined afterwards at the input of the nearest buffer two stages below the root of its former net, about three buffer stages ahead of the registers, through a buffer of its own at the pin. This moves the SRAM clock earlier, which eases hold on its inputs and gives its 240 ps read path more time, at the cost of setup margin on the write and address paths, which have room.
-
-On the layout of sign-off 8 the tap works as intended for the vector-store strips, which are clocked at 275 to 287 ps at SS, about 110 ps ahead of their registers. The window banks are clocked at 390.6 to 445.3 ps against a mean of 409.5 ps for group 1's registers, because the wire from the tap to the buffer at each bank pin runs 30 to 210 um and takes 45 to 105 ps. Their inputs therefore carry 2,158 of the layout's 4,875 hold buffers, and the write-data paths keep about 15 ps of setup. A tap one stage nearer the root made the banks early enough to break setup on those paths (-47 ps after routed repair), and a buffer placed at the tap rather than at the pin made them later still, so the tap stays at two stages (``make trace-clocks``, ``runs/signoff_8.rst``).
+The SRAMs take their clock from a distribution of their own, described under Macro clock below. After the port registers are placed on it, the tree is evened out (``clock_tree_evening``), which the derivative needed on its first routed pass (Four-lane derivative).
 
 The port budgets count from the mean clock arrival at the registers, and a register at a port must lie within 5% of the period of that mean. The ingress column at the west edge sits at the far end of its group's tree, so after the tree the port registers more than 12 ps off the mean are regrouped in clusters of up to 16, each with a buffer of its own fed from the tree net whose arrival brings the cluster nearest the mean.
 
-Each group's tree is held to its own bounds, because the groups shift a quarter of a group period apart and launch into each other only through the chains' stitches and the functional paths. Inside a group the registers' clock arrivals may spread by at most 10% of the ``clk`` period (66.7 ps) at either corner, and the mean arrivals of the four groups may differ by at most 5% of the period (33.4 ps), the same window as the port registers, since the port budgets count from one mean over all groups. The SRAM clock pins run early by design and are left out of both figures. The band of each group may hold cells at a density of at most 70% outside the macros, which is the placement's 60% target density plus the 10 points that the tree and timing repair may add. ``make check-clocks`` measures all three on the routed layout.
+Each group's tree is held to its own bounds, because the groups shift a quarter of a group period apart and launch into each other only through the chains' stitches and the functional paths. Inside a group the registers' clock arrivals may spread by at most 10% of the ``clk`` period (66.7 ps) at either corner, and the mean arrivals of the four groups may differ by at most 5% of the period (33.4 ps), the same window as the port registers, since the port budgets count from one mean over all groups. The SRAM clock pins are left out of both figures. The band of each group may hold cells at a density of at most 70% outside the macros, which is the placement's 60% target density plus the 10 points that the tree and timing repair may add. ``make check-clocks`` measures all three on the routed layout.
+
+Macro clock
+~~~~~~~~~~~
+
+The macros of each block take their group's gated clock (group 1 for the 24 banks, group 0 for the four strips) through a distribution of their own. ``flow/macro_clock.tcl`` finds the macros by query after the tree is built and evened. Each macro gets a BUFx12f leaf at the core end of its pin channel, because the clock pins lie at the far end of the 42 um channels with no rows beside them, and each row of leaves gets a BUFx16f row buffer at its middle. A BUFx16f root beside the group gate drives the row buffers, so that their wires load neither the gate nor the registers' tree. The root takes the tree net of its group whose arrival, with the distribution's own delay, lands nearest the flow's planned arrival (``macro_clock_offset``, 80 ps ahead of the register mean at SS). In both blocks that is the group gate's output, the earliest clock of the group. Until release 2.0 the released block clocked its banks through tap wires of 45 to 105 ps from the tree, which set them late and spread them by 55 ps.
+
+The derivative's plan of release 2.0 put every bank 51.6 to 55 ps ahead of its registers at FF, so that the banks' 50 ps input hold would be met without hold buffers. That window was nearly empty under the setup bar, and no tap reaches it: the distribution's own delay from the group gate is about as long as the registers' tree, because the bank rows span 220 um, and group gates beside the root mux clocked the banks 45 ps later still. The plan is therefore restated for each block from timing of its own layout, macro by macro:
+
+- The late edge is how far ahead of its present arrival a macro's clock must be, at FF, for its worst input (write data, address, write enable or chip enable) to keep the 5 ps hold margin and the 0.5 ps allowance without the delay of the hold buffers on that input's path.
+- The early edge is how far ahead its clock may be, at SS, before its tightest input misses the block's setup bar (+11.1 ps for the released block, +10.5 ps for the derivative), given without and with the hold buffers' delay.
+- The window runs from the late edge, scaled to SS by the macro's own clock path ratio of SS to FF delay (1.53 to 1.56), to the early edge without hold buffers, or it is empty.
+- The arrival kept is the present one, with the count of hold buffers on the macro's inputs and the hold slack that they leave at FF, or "inside" where it lies in the window without them.
+
+A macro's own window, where it is open, cannot be reached by its own leaf, because one root serves every macro of a group and its tap is already the group gate. Every macro therefore keeps its present arrival, the banks within 15.0 ps of each other at SS and 15.7 ps at FF in the released block and within 16.0 and 16.1 ps in the derivative. The strips lie inside their windows with no hold buffers. The banks' input hold is met by hold buffers, 1,095 of them in the released block and 773 in the derivative, which is a known cost. A register beside each bank, an RTL change that release 2.1 does not make, would shorten the write paths enough to clock the banks early and remove them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, layouts of commit be962d5
+     - Released block
+     - Derivative
+   * - banks' clock arrival, SS and FF
+     - 444.1 to 459.1 ps, 286.3 to 302.0 ps
+     - 395.4 to 411.4 ps, 251.7 to 267.8 ps
+   * - banks ahead of the register mean, SS and FF
+     - -6.2 to +8.9 ps, -17.5 to -1.8 ps
+     - +7.1 to +23.2 ps, -9.5 to +6.7 ps
+   * - banks' common window at FF, ahead of the register mean
+     - empty by 11.1 ps
+     - +48.2 to +67.4 ps
+   * - banks with an empty window of their own
+     - one (window 2, bank 6)
+     - none
+   * - strips ahead of the register mean, SS and FF
+     - +82.2 to +84.7 ps, +47.1 to +49.5 ps
+     - +85.9 to +87.8 ps, +46.6 to +48.5 ps
+   * - hold buffers on the banks' inputs
+     - 1,095
+     - 773
+
+Each macro's figures follow, from ``make trace-clocks`` and ``make x4-trace-clocks`` on the layouts of commit be962d5, whose parasitics the flow extracts as sign-off does.
+
+.. include:: macro_windows.rst
+
+.. include:: macro_windows_x4.rst
+
+Hold recovery
+-------------
+
+Both blocks repair hold at the tree stage with no margin, on the flow's constraints, in which ``scan_en`` is free, and at the routed repair with 5 ps. A hold stage then works on the routed layout (``flow/hold_trim.tcl`` and ``flow/hold_repair.tcl``, checkpoint ``build/flow/hold``):
+
+1. Six sessions, one for each mode (func, capture, shift) and corner, time every pin that a string of hold buffers drives, through that pin, on the routed parasitics and that mode's own sign-off constraints, and take the hold buffers' share of each path's delay.
+2. A string of hold buffers is removed where every pin at its ends keeps its margin in every mode and at both corners without it. A string goes as a whole or not at all, because a hold buffer left alone would then drive the load of a removed one. The nets on both sides lose their wires and are routed again.
+3. Each mode in turn is timed in its own constraints. The resizer repairs slew and then setup to 15 ps (``hold_setup_target``), because the trim hands the loads of removed strings back to their drivers and cost 10 to 16 ps of setup on the first layouts with spare cells. Where a path still misses that target, the hold buffers in the single-load chain in front of its endpoint are taken out one at a time, slowest first, while the endpoint keeps its hold target and a 5 ps cushion at FF for the other modes.
+4. Every endpoint under its hold target then gets a BUFx2 of its own in front of its pin, placed at the pin, for up to three rounds, each routed and extracted again. A pin is repaired only if its setup slack at SS exceeds the delay that a BUFx2 takes in this layout plus the block's setup bar. That delay is the 90th percentile of the single-load BUFx2 cells already in the layout that drive a pin of the same kind (macro input or register), about 76 to 80 ps at SS, and a pin without the room is listed in ``build/reports/hold_MODE_no_room.txt``. The stage fails on negative slack or a router violation.
+
+The margin is 5 ps (``hold_keep_margin``), the release's hold bar. The variation itself is in the constraints, which hold 8 ps of hold uncertainty and 5% early and late derates on cells and wires (10% on the macros). Every hold repair, at the tree stage and at the routed repair as well as in the hold stage, raises the hold uncertainty at the macros' clock pins by the macro allowance, so that the macros' inputs are repaired to their own target.
+
+The routed parasitics come from the open extractor that sign-off runs, on a DEF written by the flow (``flow/extract.tcl``). Until release 2.0 the flow extracted with the layout tool's own extractor, from the same rules file and via resistances, which gave about 8% more ground capacitance on M2 to M4 and less on the clock trunks of M6 and M7, so sign-off read hold up to 7.6 ps lower at the derivative's macro inputs and 3.1 ps lower elsewhere, and the flow carried allowances of 8 ps and 3.5 ps. The two extractions now agree line for line, and the flow's and sign-off's timers still differ by up to 0.22 ps at hold endpoints (``runs/release_2_1.rst``), so both allowances are 0.5 ps (``hold_macro_allowance`` and ``hold_extraction_allowance``).
+
+``make trace-clocks`` counts a hold buffer as unneeded where every endpoint behind it keeps its margin and allowance without it, in every mode and at both corners, and also reports the share that would meet hold at 0 ps.
+
+Spare cells
+-----------
+
+Both blocks carry islands of spare cells, so that a late functional fix can be made in metal only. ``flow/spare_cells.tcl`` lays a grid of at most 40 um pitch over the core (``spare_island_pitch``, 10 columns by 5 rows) after the floorplan and puts one island in each grid cell that holds rows, on the row piece nearest the cell's centre. Islands stay 5 um clear of the macros' pin faces, 2 um clear of the channel mouths' blockages and 20 um clear of the clock pins, beside which the root mux is placed. The cells of an island fill the rows nearest its point within a strip 10 um wide, or the width of the row piece where that is narrower, as in the 5.9 um column at the west edge. Both blocks have 32 islands. There are none over the strips' middle or the bank rows, where a grid cell holds no rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each island
+     - Fixes it serves
+   * - ``nand2``, ``nand3``
+     - NAND2x1, NAND3x1
+     - 4, 2
+     - a term of a state machine's next state or of the ingress decode
+   * - ``nor2``, ``nor3``
+     - NOR2x1, NOR3x1
+     - 4, 2
+     - the same terms in the other polarity
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 3, 3
+     - a two-way select, or an enable merged into a data path
+   * - ``xor2``
+     - XOR2x1
+     - 2
+     - an inverted condition or one bit of a compare
+   * - ``inv``, ``invs``
+     - INVx1, INVx4
+     - 4, 2
+     - an inverted condition, the stronger one for a long wire
+   * - ``buf``, ``bufs``
+     - BUFx2, BUFx4f
+     - 3, 2
+     - a repeater, or delay for a hold fix
+   * - ``dff``
+     - DFFASRHQNx1
+     - 2
+     - a register bit, the kit's only flip-flop without scan and with set and reset
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 1, 1
+     - the island's ties
+
+An island holds 35 cells of the regular threshold flavour, and each block 1,120, which is 1.11% of the released block's 100,801 placed cells and 0.97% of the derivative's 115,050. The largest distance from a placed cell to its nearest island is 27.9 um in the released block and 30.8 um in the derivative (``make spare-cells`` on the layouts of commit be962d5). Instances are named ``spare_<island>_<kind>_<n>``, with the island named by its grid row and column (``r2c5``).
+
+Every input is tied to the island's tie-low cell, the flip-flops' set and reset to its tie-high cell, and the outputs are left open. The flip-flops stay outside the chains. A flip-flop whose clock pin is tied would be an unclocked register to the timer, so each spare flip-flop's clock pin joins the group clock of the band in which it stands when the chains are stitched, and the tree builder then puts it on a leaf of that group's tree (24, 12, 12 and 16 in groups 0 to 3 in the released block). The spares are placed fixed before global placement, the gates, ties and tie nets are marked so that the resizer leaves them alone, and every stage of the flow checks them against the plan that ``flow/spare_cells.tcl`` writes (``build/flow/spare/spare_cells.tsv``). A stage stops if a spare is lost or moved or has a pin connected other than as planned.
+
+``make spare-cells`` reports the islands, the count of each kind and the largest distance from a cell to an island on the final layout and fails on any of those faults. ``make spare-cells-damaged`` shows it failing on a copy with one spare moved and another's input left open, and on a copy with a spare flip-flop removed. Sign-off's equivalence and structure checks pass with the spares in place. The structure check has no finding for them, since tied inputs and open outputs are no structure fault, and an ``[[allow]]`` entry naming them fails as matching no finding, so sign-off cannot list them. ``make spare-cells`` lists them instead, and the hand-off carries the list (Integration notes, Spare cells).
 
 Four-lane derivative
 --------------------
@@ -461,34 +584,4 @@ The fetch's row register (three rows of 120 bits) drives all four lanes, 1,440 s
 
 The released power grid and bump pitch are kept. The flow's own drop analysis at placement, with every net at a tenth of the clock rate and the specification's SRAM power, gives 1.80% on VDD and 2.01% on VSS on the placed layout of commit 4df86b9, against 1.65% and 1.78% for the released block on the same estimate, whose sign-off drop at the functional workload was 1.43% and 1.57%. The rise of 13% on the estimate leaves the derivative under the 2.4% limit, so no strap was added over the lane band, where the broadcast needs the tracks.
 
-The derivative's tree is built as the released block's and then evened out (``clock_tree_evening`` in its settings) before the port registers are placed on it and repaired. Without that step the first routed pass (commit 18666cb) left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
-
-Macro clock
-~~~~~~~~~~~
-
-Each macro's clock arrival is planned against the mean clock arrival of the registers of its group (group 1 for the 24 banks, group 0 for the 4 strips), at the two corners where it binds:
-
-- Input hold at FF. A write, address or enable pin must hold 50 ps after the macro's clock, plus the 8 ps hold uncertainty of the constraints, and the earliest data come from a register one clock-to-output delay after its own clock. On the first pass the worst bank (window 2, bank 4) met this without hold buffers only with its clock at least 38.6 ps ahead of the register mean at FF (its arrival offset plus its input hold slack with the hold buffers' delay taken out, ``make x4-trace-clocks``). With the 5 ps hold margin and the 8 ps allowance at macro inputs below, the latest planned arrival is 51.6 ps ahead of the mean at FF.
-- Write setup at SS. Moving a clock earlier takes the same time from the write paths. Without hold buffers the tightest writes (window 0, banks 4 to 6) meet setup with the clock up to 95.4 ps ahead of the mean at SS, so the earliest planned arrival, with 5 ps kept, is 90.4 ps ahead.
-- Reads at SS. The read paths out of the macros had at least 155 ps of slack, so an earlier clock only helps them and a later one may move by at most that.
-
-The planned window is therefore 51.6 to about 55 ps ahead of the register mean at FF, where the SS bound, scaled by the tree's SS to FF ratio of 1.64, gives the second figure. The flow's setting is 80 ps ahead at SS (``macro_clock_offset``), within 5 ps. The strips met hold on the first pass with their clocks 31 ps ahead at FF and have at least 124 ps of write slack, so the same plan suits them.
-
-The macros' clock is a distribution of its own. ``flow/macro_clock.tcl`` finds the macros by query after the tree is built and evened. Each macro gets a BUFx12f leaf at the core end of its pin channel, because the clock pins lie at the die edge end of the 42 um channels with no rows beside them, and each row of leaves a BUFx16f row buffer at its middle. A BUFx16f root beside the group gate drives the row buffers, so that their wires load neither the gate nor the registers' tree. The root then takes the tree net of the same group whose arrival, with the distribution's own delay measured from the root's input, lands nearest the plan. For both groups that is the group gate's output, which is the earliest clock of the group.
-
-The plan is not reached. The distribution's own delay from the group gate is about 150 ps at SS in the flow's estimate, as long as the registers' tree below the same gate, since every bank's 25 fF clock pin lies 42 um down its channel and the bank rows span 220 um, so no tap inside the group can clock the banks earlier than the registers. On the layouts of commits c0bb9cf and 453296a the banks are clocked 1.5 to 15.5 ps ahead of the register mean at SS and 0.6 ps ahead to 13.6 ps behind it at FF, within 14 ps of each other, against 235 to 299 ps at FF on the first pass. The strips are clocked 77 to 79 ps ahead at SS and 41 to 43 ps ahead at FF. The window's late edge at FF is missed by 51.0 to 65.2 ps, so the banks' inputs keep their hold buffers. A trial that placed the four group gates beside the root mux, so that each group's tree would carry its own trunk and pass the banks early, left the banks 2.9 ps behind the mean at SS and the registers 50 ps later, and was not kept (``runs/x4_release.rst``). An earlier bank clock needs a gate of its own for the macros ahead of the group's trunk, which is an RTL change.
-
-Hold recovery
-~~~~~~~~~~~~~
-
-The derivative repairs hold at the tree stage with no margin on the flow's constraints, in which ``scan_en`` is free, and at the routed repair with 5 ps, as the released block does. A hold stage of its own then works on the routed layout (``flow/hold_trim.tcl`` and ``flow/hold_repair.tcl``, checkpoint ``build/x4/flow/hold``):
-
-1. Six sessions, one for each mode (func, capture, shift) and corner, time every pin that a string of hold buffers drives, through that pin, on the routed parasitics and that mode's own sign-off constraints, and take the hold buffers' share of each path's delay.
-2. A string of hold buffers is removed where every pin at its ends keeps its margin in every mode and at both corners without it. A string goes as a whole or not at all, because a hold buffer left alone would then drive the load of a removed one. The nets on both sides lose their wires and are routed again.
-3. Each mode in turn is timed in its own constraints on new parasitics. Every endpoint under its margin gets a BUFx2 of its own in front of its pin, placed at the pin, for up to three rounds, each routed and extracted again. A pin with less than 60 ps of setup slack at SS is left as it is. The stage fails on negative slack or a router violation.
-
-The margin is 5 ps (``hold_keep_margin``), which is the release's hold bar. The variation itself is already in the constraints, which hold 8 ps of hold uncertainty and 5% early and late derates on cells and wires (10% on the macros), so the margin covers only how the flow's own timing differs from sign-off's. That difference was measured on the layout of commit c0bb9cf by timing every endpoint within 30 ps of a hold miss at FF on the flow's parasitics and on sign-off's. Sign-off read hold lower by 3.7 ps on average and up to 7.6 ps at the macros' inputs (52 endpoints), whose clock comes through the long wires of the macro distribution, and by 0.4 ps on average and up to 3.1 ps at the scan inputs (2,767 endpoints). The flow therefore adds an allowance of 8 ps at macro inputs and 3.5 ps elsewhere to the margin (``hold_macro_allowance`` and ``hold_extraction_allowance``). The hold repair applies it as 4.5 ps of extra hold uncertainty at the macros' clock pins and a repair target of 8.5 ps.
-
-``make x4-trace-clocks`` counts a hold buffer as unneeded where every endpoint behind it keeps its margin and allowance without it, in every mode and at both corners, and also reports the share that would meet hold at 0 ps.
-
-Three ways of repairing were tried before this one and not kept (``runs/x4_release.rst``). Removing hold buffers one by one left a hold buffer driving a long wire and lost 103 ps of setup. The resizer's own hold repair, run on each mode after the trim, added 2,367 hold buffers at a 6 ps margin and about 3,000 at 8.5 ps, most of them for scan inputs that the trace finds needing none. A trim with a 5 ps margin and no allowance kept 1,632 hold buffers but left a bank's enable at +0.7 ps at sign-off.
+The derivative's tree was the first to be evened out after the port registers are placed on it, a step that both blocks take since release 2.1. Without it the derivative's first routed pass (commit 18666cb) left a carry chain of ``u_satd_global`` launching 93 ps late from a heavily loaded branch and group 1's registers spread by 77.1 ps at SS, over the 66.7 ps bound. The scan groups take four west-to-east bands of 5,406 or 5,407 registers, four chains each.
