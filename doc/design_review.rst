@@ -185,3 +185,28 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
      - minor
      - Changed. Every hand-off view of the derivative carries ``kochab_gmd_x4`` (file, module, macro, cell, timing libraries, SPEF design, GDS top cell), and its GDS via cells take the prefix ``kochab_gmd_x4_``, because both layouts define ``VIA_VIA56_2_2_66_58`` with different shapes.
      - ``make x4-check-handoff`` and ``make check-library`` on the layout of commit 4df86b9 (``runs/x4_handoff.rst``) and again on the release layout of commit f2bf966 (routed DEF sha256 7372055b2350, ``runs/x4_release.rst``), each seen to fail on damaged copies (``make x4-check-handoff-damaged``, ``make check-library-damaged``); in ``make ci``
+   * - E1
+     - The plan cloned group 1's gate beside the root mux to clock the banks about 80 ps ahead of their registers at SS. The derivative's run record already held that arrangement, which clocked the banks 45 ps later than the kept one, because the trunk's delay returns as distribution wire to bank rows 220 um long.
+     - serious
+     - No macro clock gate. The macros stay on their group's gate with the distribution of their own, now in both blocks, and their input hold is met by hold buffers (specification, Macro clock).
+     - ``make trace-clocks`` and ``make x4-trace-clocks`` on the layouts of commit be962d5, whose per-macro arrivals at SS and FF are the specification's window tables
+   * - E2
+     - The derivative's macro window, 51.6 to 55 ps ahead of the register mean at FF, is about 0.2 ps wide under a +10.5 ps setup bar against a 14 ps spread of the banks on one distribution.
+     - serious
+     - Each block's specification derives each macro's window from timing of its own layout (late edge from its worst input hold at FF, early edge from its tightest input at SS less the block's setup bar) and keeps the present arrival, with the banks' hold buffers as a known cost (1,095 released, 773 derivative). The derivative's pending row for the missed window is closed.
+     - per-macro window tables of the specification from ``make trace-clocks`` and ``make x4-trace-clocks`` on the layouts of commit be962d5; ``make macro-windows-damaged`` (fails on a trace with one macro left out)
+   * - E3
+     - Spare flip-flops with tied clock pins would be unclocked registers, which stop the flow's constraint gate and fail sign-off's constrained check.
+     - serious
+     - Each spare flip-flop's clock pin joins the group clock of its band at chain stitching and a leaf of that group's tree when the tree is built. Their set and reset are tied inactive and listed among the registers with asynchronous pins.
+     - the placement repair's constraint gate in ``make flow`` and sign-off's constrained, structure and crossings checks on the layouts of commit be962d5 (``runs/release_2_1.rst``); ``make spare-cells`` and ``make spare-cells-damaged``
+   * - E4
+     - The released block's write paths into the banks have about 15 ps of setup, and the hold stage skipped pins with less than 60 ps of room, so a write pin left at the flow's +5.0 ps would read up to 7.6 ps lower at sign-off.
+     - serious
+     - The extraction difference was traced to the layout tool's own extractor and removed by extracting with sign-off's extractor, which leaves 0.5 ps allowances. The macro allowance goes into every hold repair's target, and a pin is repaired only with the setup room of a BUFx2's delay in the layout plus the block's setup bar, a pin without it being listed by the stage.
+     - extraction comparison in ``runs/release_2_1.rst``; sign-off hold at the banks' write pins in the sign-off runs of both blocks on the layouts of commit be962d5
+   * - E5
+     - Spare islands placed before global placement move every register, so band edges, chain members, order and inversions change and patterns made from release 2.0's chain file fail.
+     - serious for the hand-off
+     - Each block's chain file is reissued, the hand-off read-back compares it with a digest of release 2.0's and reports what moved, and the integration notes say that patterns are generated again.
+     - ``make check-handoff-chains`` and ``make x4-check-handoff-chains`` on the layouts of commit be962d5 (every chain changed members, group register counts unchanged), in ``make check-handoff``
