@@ -168,6 +168,18 @@ After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped 
 
 Release 2.1 places the spare cells before the registers, so its chains keep their numbers, groups, phases, pins and lengths but not their members, order or inversions, and test patterns must be generated again from its chain file. The hand-off read-back compares the chain file with a digest of release 2.0's (``runs/chains/kochab_gmd_2.0.tsv``, written by ``make chain-reference`` from the layout with routed DEF sha256 00bad772a4d5) and reports, for each chain, its length and whether its members, its order and its flops' inversions changed, and for each group its register count and whether its members changed. The digest holds a hash of each chain's sorted members, of its order and of its flops with their inversions, because those decide whether a pattern still applies, and the whole release 2.0 chain file would add about 1 MB a block to the repository. The same script, given a full chain file as the reference, also counts the flops gained, lost and moved and the inversions changed in each chain.
 
+Spare cells
+-----------
+
+Both blocks carry 32 islands of 35 spare cells, at most 40 um apart over the rows (specification, Spare cells), and each hand-off lists them (``kochab_gmd.spares``, ``kochab_gmd_x4.spares``). Every spare input is tied to its island's tie-low net, the flip-flops' set and reset to its tie-high net, and the outputs are open. A spare flip-flop's clock pin already sits on a leaf of its group's tree, so it needs no clock wiring, and it is outside the chains.
+
+A functional fix after a release is made in metal only, on the released database rebuilt from the release commit to its stated routed DEF hash:
+
+1. The spares of the kinds that the fix needs are taken from the islands nearest the logic that it changes. Their inputs are taken off the tie nets and connected to the fix's signals, and their outputs to the loads.
+2. A spare flip-flop used as a register keeps its clock pin, and its set and reset stay tied unless the fix needs a reset. It is not scanned, and the chains and their patterns are unchanged.
+3. Only the changed nets are routed again, by an incremental global route and detailed route, with no cell added, moved, resized or removed.
+4. Sign-off's frozen check compares the result with the released database, with the base layers kept and the spares that were used listed as its exceptions with their reason, and the next list of spares leaves them out.
+
 Four-lane derivative
 --------------------
 
