@@ -326,3 +326,33 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 18,062 (derivative)
      - ``x4_release.rst``
+   * - spares and macro distribution in both blocks, allowances in every hold repair
+     - ecc4977
+     - routed, hold stage; sign-off ``--only`` on the released block
+     - +6.8 (released, sign-off), +3.3 (derivative, after the trim)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``release_2_1.rst``
+   * - slew and setup recovery, hold chain shortening, open extraction, both blocks
+     - be962d5
+     - routed, hold stage
+     - +15.0 (released), +17.1 (derivative)
+     - 0.00
+     - +5.6 (released), +5.6 (derivative)
+     - 0
+     - 0
+     - 15,758 (released), 18,177 (derivative)
+     - ``release_2_1.rst``
+   * - release 2.1, record of the layout figures of both blocks
+     - be962d5
+     - sign-off with ``--only`` and ``--record``
+     - +15.2 (released), +17.9 (derivative)
+     - 0.00
+     - +6.0 (released), +5.6 (derivative)
+     - 0
+     - 0
+     - 15,758 (released), 18,177 (derivative)
+     - ``release_2_1.rst``
