@@ -199,14 +199,14 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
      - Spare flip-flops with tied clock pins would be unclocked registers, which stop the flow's constraint gate and fail sign-off's constrained check.
      - serious
      - Each spare flip-flop's clock pin joins the group clock of its band at chain stitching and a leaf of that group's tree when the tree is built. Their set and reset are tied inactive and listed among the registers with asynchronous pins.
-     - the placement repair's constraint gate in ``make flow`` and sign-off's constrained, structure and crossings checks on the layouts of commit be962d5 (``runs/release_2_1.rst``); ``make spare-cells`` and ``make spare-cells-damaged``
+     - the placement repair's constraint gate in ``make flow`` and sign-off's constrained, structure and crossings checks on the layouts of commit be962d5 and in the release runs of commit 3a58c42 (``runs/release_2_1.rst``); ``make spare-cells`` and ``make spare-cells-damaged``
    * - E4
      - The released block's write paths into the banks have about 15 ps of setup, and the hold stage skipped pins with less than 60 ps of room, so a write pin left at the flow's +5.0 ps would read up to 7.6 ps lower at sign-off.
      - serious
      - The extraction difference was traced to the layout tool's own extractor and removed by extracting with sign-off's extractor, which leaves 0.5 ps allowances. The macro allowance goes into every hold repair's target, and a pin is repaired only with the setup room of a BUFx2's delay in the layout plus the block's setup bar, a pin without it being listed by the stage.
-     - extraction comparison in ``runs/release_2_1.rst``; sign-off hold at the banks' write pins in the sign-off runs of both blocks on the layouts of commit be962d5
+     - extraction comparison in ``runs/release_2_1.rst``; sign-off hold at the banks' write pins in the record runs of both blocks on the layouts of commit be962d5 and in the release runs of commit 3a58c42
    * - E5
      - Spare islands placed before global placement move every register, so band edges, chain members, order and inversions change and patterns made from release 2.0's chain file fail.
      - serious for the hand-off
      - Each block's chain file is reissued, the hand-off read-back compares it with a digest of release 2.0's and reports what moved, and the integration notes say that patterns are generated again.
-     - ``make check-handoff-chains`` and ``make x4-check-handoff-chains`` on the layouts of commit be962d5 (every chain changed members, group register counts unchanged), in ``make check-handoff``
+     - ``make check-handoff-chains`` and ``make x4-check-handoff-chains`` on the layouts of commit be962d5 and of the release runs of commit 3a58c42 (every chain changed members, group register counts unchanged), in ``make check-handoff``

@@ -356,3 +356,13 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,758 (released), 18,177 (derivative)
      - ``release_2_1.rst``
+   * - release 2.1, both blocks, from clean clones with the locked files beside them
+     - 3a58c42
+     - whole sign-off with ``--release``, SIGNOFF PASS for each
+     - +15.2 (released), +17.9 (derivative)
+     - 0.00
+     - +6.0 (released), +5.6 (derivative)
+     - 0
+     - 0
+     - 15,758 (released), 18,177 (derivative)
+     - ``release_2_1.rst``

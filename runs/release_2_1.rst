@@ -191,9 +191,9 @@ Against releases 1.1 and 2.0
      - 99.2 mW, 1.60%, 1.68%
    * - shift power, drop VDD and VSS
      - 13.8 mW, 0.25%, 0.30%
-     - {{R_SHIFT}}
+     - 13.8 mW, 0.20%, 0.20%
      - 15.6 mW, 0.19%, 0.22%
-     - {{X_SHIFT}}
+     - 15.5 mW, 0.20%, 0.22%
    * - wire length
      - 974.2 mm
      - 974.1 mm
@@ -205,9 +205,14 @@ The figures of release 2.1 come from the record runs on the layouts of commit be
 Release runs
 ------------
 
-{{RELEASE}}
+Both release runs started from clean clones of commit 3a58c42 with empty build folders and the locked files beside them, on one machine side by side, with ``SIGNOFF_CORES=4`` for each to stay within memory. Each rebuilt its layout from synthesis to the routed DEF that the record run judged (sha256 ca1a9a237023 and 463f9e21aff7). They ended::
+
+   SIGNOFF PASS kochab_gmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kochab_gmd_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with lock (3 of 3) and record (27 of 27) passing, and every own check of ``make signoff`` and ``make x4-signoff`` passing (four-state run, floorplan and scan check, clock check, cell check, spare cells, scan shift, clock trace). The shift workload ran in the same runs: 13.76 mW with a drop of 0.20% on VDD and VSS in the released block, 15.52 mW with 0.20% and 0.22% in the derivative. The released block's mutants were caught 29 of 30 (19 of 20 in control logic) and the derivative's 28 of 30 (18 of 20), with 99.3% line and 97.9% branch coverage in both. ``make check-handoff`` then passed on the released clone, and ``make x4-check-handoff`` and ``make check-library`` on the derivative's clone with the released block's views beside its own, each read-back including the spare list and the chain comparison.
 
 Not covered
 -----------
 
-The extraction was compared pin by pin in func at FF only, on the derivative. The released block's remaining difference was not measured apart, and its sign-off hold (+6.0 ps) is above the flow's (+5.6 ps). ``.ci/run`` was not timed on an idle machine in this job.
+The extraction was compared pin by pin in func at FF only, on the derivative. The released block's remaining difference was not measured apart, and its sign-off hold (+6.0 ps) is above the flow's (+5.6 ps). ``.ci/run`` was not run by hand in this job, so its time on an idle machine was not measured.
