@@ -75,14 +75,14 @@ write_stage eco
 # slack left over
 # a miss fails the stage unless the pending list names it
 set pending {}
-if {[file exists signoff/pending]} {
-  set pending [read [open signoff/pending]]
+if {[file exists tb/pending]} {
+  set pending [read [open tb/pending]]
 }
 if {[file exists $build/reports/eco_drc.rpt] && [regexp {violation type} [read [open $build/reports/eco_drc.rpt]]]} {
   error "the routed repair left router violations"
 }
 foreach {kind slack} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
   if {$slack < 0 && ![regexp -line "^${config_name}:slack:$kind" $pending]} {
-    error "$kind slack $slack ps after the routed repair, and signoff/pending lists no $kind miss"
+    error "$kind slack $slack ps after the routed repair, and the pending list names no $kind miss"
   }
 }

@@ -69,7 +69,7 @@ $(FLOW_DIR)/route/$(TOP).odb: $(FLOW_DIR)/route.sha256
 	$(call run_scripts,route)
 
 # routed repair
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard signoff/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard tb/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl
 $(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(OPENROAD)
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
 	$(STAMP)
