@@ -271,6 +271,7 @@ def fit(vectors, width, height, threshold2, threshold3):
     mats = [None, None]
     sums = [None, None]
     for step, threshold in ((1, 0), (2, threshold2), (3, threshold3)):
+        gated = [step > 1 and mat is not None for mat in mats]
         sums = [Sums(), Sums()]
         for x_grid, y_grid, x, y, u, v in points:
             for set_index in range(2):
@@ -295,9 +296,10 @@ def fit(vectors, width, height, threshold2, threshold3):
     result.affine_count = sums[0].n
     result.rotzoom_count = sums[1].n
     affine_shear = rotzoom_shear = None
-    if mats[0] is not None:
+    # a set that the pass 3 gate did not select gives no valid model
+    if mats[0] is not None and gated[0]:
         result.affine_valid, affine_shear = setup_shear(mats[0])
-    if mats[1] is not None:
+    if mats[1] is not None and gated[1]:
         result.rotzoom_valid, rotzoom_shear = setup_shear(mats[1])
     if result.rotzoom_valid and (not result.affine_valid or 16 * sums[1].n >= 15 * sums[0].n):
         result.model, result.mat, result.shear = MODEL_ROTZOOM, mats[1], rotzoom_shear
