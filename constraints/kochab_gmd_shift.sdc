@@ -55,14 +55,14 @@ set scan_arrival [at_mean_arrival scan_clk]
 set_output_delay {*}$scan_arrival -max 1000 [get_ports {scan_phase[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_phase[*]}]
 
-# ingress, held by the west band registers of group 0
+# ingress, whose port registers the stitch keeps in group 0
 set ingress_inputs [get_ports {ing_valid ing_first ing_last ing_data[*]}]
 set_input_delay {*}$group_arrival(0) -max 1000 $ingress_inputs
 set_input_delay {*}$group_arrival(0) -min 0 $ingress_inputs
 set_output_delay {*}$group_arrival(0) -max 1000 [get_ports ing_ready]
 set_output_delay {*}$group_arrival(0) -min 0 [get_ports ing_ready]
 
-# egress, held by the east band registers of group 3
+# egress, whose port registers the stitch keeps in group 3
 set egress_outputs [get_ports {egr_valid egr_first egr_last egr_data[*]}]
 set_output_delay {*}$group_arrival(3) -max 1000 $egress_outputs
 set_output_delay {*}$group_arrival(3) -min 0 $egress_outputs

@@ -104,13 +104,50 @@ proc band_of {x} {
   return $band
 }
 
+# port registers
+# the shift constraints time the ingress ports against group 0 and the egress ports against
+# group 3, the groups of their units in the RTL, so the registers at those ports keep these
+# groups wherever placement puts them
+read_sdc $::env(FLOW_SDC)
+set port_groups {}
+foreach {group inputs outputs} {
+  0 {ing_valid ing_first ing_last ing_data[*]} {ing_ready}
+  3 {egr_ready} {egr_valid egr_first egr_last egr_data[*]}
+} {
+  set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+            [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  foreach pin $pins {
+    set inst [$block findInst [get_property [get_property $pin instance] full_name]]
+    if {$inst eq "NULL" || ![is_scan_flop $inst]} {
+      continue
+    }
+    if {[dict exists $port_groups [$inst getName]] && [dict get $port_groups [$inst getName]] != $group} {
+      error "[$inst getName] is a port register of groups [dict get $port_groups [$inst getName]] and $group"
+    }
+    dict set port_groups [$inst getName] $group
+  }
+}
+foreach group {0 3} {
+  puts "port registers kept in group $group: [llength [dict keys [dict filter $port_groups value $group]]]"
+}
+
+proc register_band {inst} {
+  global port_groups
+  if {[dict exists $port_groups [$inst getName]]} {
+    return [dict get $port_groups [$inst getName]]
+  }
+  return [band_of [center_x $inst]]
+}
+
 # pieces
 # a gate whose registers straddle a band edge goes whole to its main band if it is small,
-# else it is cloned once for each band it reaches
+# else it is cloned once for each band it reaches. A gate with port registers is cloned for
+# every band that its registers take, and its pieces stay where they are put.
 set clone_size 32
 set pieces {}
 foreach inst $direct {
-  lappend pieces [dict create band [band_of [center_x $inst]] gate {} registers [list $inst] x [center_x $inst] movable 1]
+  set movable [expr {![dict exists $port_groups [$inst getName]]}]
+  lappend pieces [dict create band [register_band $inst] gate {} registers [list $inst] x [center_x $inst] movable $movable]
 }
 dict for {gate members} $gates {
   if {![llength $members]} {
@@ -118,13 +155,18 @@ dict for {gate members} $gates {
     continue
   }
   set split {}
+  set ports 0
   foreach inst $members {
-    dict lappend split [band_of [center_x $inst]] $inst
+    dict lappend split [register_band $inst] $inst
+    incr ports [dict exists $port_groups [$inst getName]]
   }
   set main_band [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band part} $split {llength $part}]] 0]
-  if {[dict size $split] == 1 || [llength $members] < $clone_size} {
+  if {!$ports && ([dict size $split] == 1 || [llength $members] < $clone_size)} {
     set x [expr {[tcl::mathop::+ {*}[lmap inst $members {center_x $inst}]] / [llength $members]}]
     lappend pieces [dict create band $main_band gate $gate registers $members x $x movable 1]
+  } elseif {[dict size $split] == 1} {
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $members {center_x $inst}]] / [llength $members]}]
+    lappend pieces [dict create band $main_band gate $gate registers $members x $x movable 0]
   } else {
     dict for {band part} $split {
       set x [expr {[tcl::mathop::+ {*}[lmap inst $part {center_x $inst}]] / [llength $part]}]
@@ -170,6 +212,13 @@ for {set edge 0} {$edge < 3} {incr edge} {
   }
 }
 puts "band edges [lmap edge $edges {expr {$edge / 1000.0}}] um, registers per group $counts"
+foreach piece $pieces {
+  foreach inst [dict get $piece registers] {
+    if {[dict exists $port_groups [$inst getName]] && [dict get $port_groups [$inst getName]] != [dict get $piece band]} {
+      error "port register [$inst getName] left group [dict get $port_groups [$inst getName]]"
+    }
+  }
+}
 
 # clock rewiring
 set clones 0

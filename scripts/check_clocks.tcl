@@ -122,12 +122,33 @@ dict for {corner pins} $found {
 }
 
 # utilization by group band
-# the groups own west-to-east bands, each cut midway between its registers and the next group's
+# the groups own west-to-east bands, each cut midway between its registers and the next group's.
+# The stream port registers keep the groups of their units wherever they are placed, so they
+# are left out of the cuts.
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports {ing_valid ing_first ing_last ing_data[*] egr_ready}] -endpoints_only -flat] \
+             [get_fanin -to [get_ports {ing_ready egr_valid egr_first egr_last egr_data[*]}] -startpoints_only -flat]] {
+  set inst [$block findInst [get_property [get_property $pin instance] full_name]]
+  if {$inst ne "NULL"} {
+    dict set port_registers [$inst getName] 1
+  }
+}
+proc band_registers {group} {
+  global groups port_registers
+  set insts {}
+  foreach iterm [dict get $groups $group] {
+    set inst [$iterm getInst]
+    if {![dict exists $port_registers [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
 set core [$block getCoreArea]
 set edges [list [$core xMin]]
 for {set group 0} {$group < 3} {incr group} {
-  set east [tcl::mathfunc::max {*}[lmap iterm [dict get $groups $group] {[[$iterm getInst] getBBox] xMax}]]
-  set west [tcl::mathfunc::min {*}[lmap iterm [dict get $groups [expr {$group + 1}]] {[[$iterm getInst] getBBox] xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap inst [band_registers $group] {[$inst getBBox] xMax}]]
+  set west [tcl::mathfunc::min {*}[lmap inst [band_registers [expr {$group + 1}]] {[$inst getBBox] xMin}]]
   lappend edges [expr {($east + $west) / 2}]
 }
 lappend edges [$core xMax]
