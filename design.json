@@ -75,7 +75,8 @@
       "+test=clamped",
       "+test=errors",
       "+test=fit",
-      "+test=shift"
+      "+test=shift",
+      "+test=session"
     ]
   },
   "spec": "doc/specification.rst",
