@@ -26,7 +26,7 @@ Views
      - net, centre and side of every landing pad
    * - timing models
      - ``kochab_gmd_slow.lib``, ``kochab_gmd_fast.lib``
-     - the block at SS and at FF, each written in a run of its own with only that corner's libraries and parasitics loaded, from the constraints without their ``set_driving_cell`` lines, so that no arc of the fast model carries a slow delay and no arc counts a driver at the clock port
+     - the block at SS and at FF, each written in a run of its own with only that corner's libraries and parasitics loaded, from the functional constraints without their ``set_driving_cell`` lines, so that no arc of the fast model carries a slow delay and no arc counts a driver at the clock port
    * - netlist
      - ``kochab_gmd.v``
      - routed, scan-inserted netlist with its supply connections
@@ -52,7 +52,7 @@ Views
    * - abstract and netlist
      - linked together in OpenROAD with the kit's views, the macro and the netlist's module named as the views, every port a pin of the same direction, both supplies with M8 and M9 shapes
    * - timing models
-     - each read in OpenSTA, its pins equal to the netlist's ports, with the setup, hold and clock-to-output arcs of ``clk`` and ``scan_clk``; and every clock-to-output and clock tree path table of the fast model below the slow model's at both ends
+     - each read in OpenSTA, its pins equal to the netlist's ports, with the period and width arcs of ``clk`` and ``scan_clk``, setup and hold arcs to ``clk`` at every functional input (setup only at ``rst_n``), a clock-to-output arc from ``clk`` at every other output and from ``scan_clk`` at ``scan_phase``; and every clock-to-output and clock tree path table of the fast model below the slow model's at both ends
    * - constraints
      - each mode's SDC read in OpenSTA on the netlist with the parasitics of each corner, whose design name must be the netlist's, with no other file sourced and without a warning, and its port slack equal to sign-off's within 1 ps
    * - layout
@@ -64,7 +64,7 @@ Views
    * - scan chains
      - the chain file consistent in itself (positions, lengths, inversion of each chain's last flop, no flop twice), the chain numbers, groups, phases, pins and scan flop count equal to release 2.0's, and a report of what changed since release 2.0 for each chain and group
 
-``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, the netlist's module given the other block's name, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the design of a SPEF given the other block's name, the outline of the GDS moved by 1 um, one spare cell listed 1 um east of its place, the first flop of chain 0 removed from the chain file) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The chip's own timing should use the timing models, whose port arcs already include the block's clock tree.
+``make check-handoff-damaged`` damages a copy of each view (a pin removed from the abstract, the netlist's module given the other block's name, a port renamed in a timing model, the fast timing model replaced by the slow one, a port misspelt in an SDC, the ingress input delay of an SDC raised by 100 ps, the design of a SPEF given the other block's name, the outline of the GDS moved by 1 um, one spare cell listed 1 um east of its place, the first flop of chain 0 removed from the chain file) and passes only if every read-back fails on it. Both SPEF files come from the kit's single set of extraction rules, so they hold the same extraction. The SRAM views of the kit are typical only, so every figure that rests on them is an estimate, and sign-off derates their arcs by 10%. The timing models are written from the functional constraints, in which ``scan_in`` and ``scan_out`` are false paths, so they hold the func and capture timing of the block and no shift timing. The chip times func and capture with the models, whose port arcs already include the block's clock tree, and times shift on the routed netlist with its parasitics and the shift constraints of the hand-off.
 
 Placement
 ---------
@@ -84,7 +84,7 @@ Clock                                 Source              Period      Mode
 ``scan_group0`` to ``scan_group3``    group gate outputs  10 ns       shift, edges 1+2g, 2+2g and 9+2g of ``scan_clk``
 ====================================  ==================  ==========  ===============================================
 
-``clk`` and ``scan_clk`` are asynchronous and never run together. The chip must stop one before it starts the other, and must change ``scan_mode`` and ``scan_en`` only while both are stopped, because the root clock mux is a plain AND-OR mux.
+``clk`` and ``scan_clk`` are asynchronous and never run together. The chip must stop one before it starts the other, and must change ``scan_mode`` and ``scan_en`` only while both are stopped low, because the root clock mux is a plain AND-OR mux.
 
 Port budgets
 ------------
@@ -92,10 +92,10 @@ Port budgets
 ========================================================  ======================  ======================================
 Ports                                                     func and capture        shift
 ========================================================  ======================  ======================================
-``ing_valid``, ``ing_first``, ``ing_last``, ``ing_data``  270 ps input delay      1.0 ns
-``ing_ready``                                             270 ps output delay     1.0 ns
-``egr_valid``, ``egr_first``, ``egr_last``, ``egr_data``  330 ps output delay     1.0 ns
-``egr_ready``                                             330 ps input delay      1.0 ns
+``ing_valid``, ``ing_first``, ``ing_last``, ``ing_data``  270 ps input delay      1.0 ns against ``scan_group0``
+``ing_ready``                                             270 ps output delay     1.0 ns against ``scan_group0``
+``egr_valid``, ``egr_first``, ``egr_last``, ``egr_data``  330 ps output delay     1.0 ns against ``scan_group3``
+``egr_ready``                                             330 ps input delay      1.0 ns against ``scan_group3``
 ``scan_in``, ``scan_out``                                 no functional path      1.0 ns against the chain's group clock
 ``scan_phase``                                            zero, timed as shift    1.0 ns against ``scan_clk``
 ``scan_en``, ``scan_mode``                                constant                1.0 ns
@@ -152,19 +152,19 @@ The drops are judged at 1.25 times each workload's power against the 3% limit. E
 Test
 ----
 
-The block holds 16 chains in four groups of four. Chain c (``scan_in[c]`` to ``scan_out[c]``) belongs to group c / 4 and shifts on ``scan_clk`` edges 4n + c / 4, so the four groups switch a quarter of the 10 ns group period apart. The block counts these edges itself and shows the count on ``scan_phase``, which gives the group that the next rising edge of ``scan_clk`` shifts. The counter is cleared asynchronously while ``scan_en`` is low, so the first edge after ``scan_en`` rises always shifts group 0, whatever the state at power-up and whether or not ``scan_clk`` ran before. The test controller must change ``scan_in[c]`` only after the edge that shifts group c / 4 and before its next one. Every scan flop has only an inverting output, so a chain's output is the complement of what was shifted in an odd number of flops earlier. The chain file gives, for each chain, its group, its shift phase (the value of ``scan_phase`` at the edge that shifts it), its length and its flops from ``scan_in`` to ``scan_out``, with the inversion of each. The reset synchronizer and the shift phase counter are not scanned.
+The block holds 16 chains in four groups of four. Chain c (``scan_in[c]`` to ``scan_out[c]``) belongs to group c / 4 and shifts on ``scan_clk`` edges 4n + c / 4, so the four groups switch a quarter of the 10 ns group period apart. The block counts these edges itself and shows the count on ``scan_phase``, which gives the group that the next rising edge of ``scan_clk`` shifts. The counter is cleared asynchronously while ``scan_en`` is low, so the first edge after ``scan_en`` rises always shifts group 0, whatever the state at power-up and whether or not ``scan_clk`` ran before. The test controller must change ``scan_in[c]`` only after the edge that shifts group c / 4 and before its next one. Every scan flop has only an inverting output, so a chain's output is the complement of what was shifted in an odd number of flops earlier. The registers at the ingress ports are scanned in group 0 and those at the egress ports in group 3, so in shift ``ing_ready`` changes only on group 0's edges and the egress outputs only on group 3's. The chain file gives, for each chain, its group, its shift phase (the value of ``scan_phase`` at the edge that shifts it), its length and its flops from ``scan_in`` to ``scan_out``, with the inversion of each. The reset synchronizer and the shift phase counter are not scanned.
 
 The chain file (``kochab_gmd.chains``) is text, one record a line, with ``#`` starting a comment. A ``chain`` line gives the chain number, its group, its shift phase, its ``scan_in`` and ``scan_out`` pins, its length in flops and whether the chain inverts from end to end (1) or not (0). A ``cell`` line gives the chain number, the flop's position counted from ``scan_in``, its instance name and whether the data at its output is inverted against ``scan_in`` (1) or not (0).
 
 In shift, ``scan_mode`` and ``scan_en`` are high and every SRAM enable is held low. In capture, ``scan_mode`` is high, ``scan_en`` is low, ``clk`` runs at speed and every functional clock gate is open. ``clk`` and ``scan_clk`` pass the root clock mux, which switches on ``scan_mode`` and ``scan_en`` together, so the test controller must sequence a pattern as follows:
 
-#. Stop ``clk``, then raise ``scan_mode`` and ``scan_en`` with both clocks stopped.
+#. Stop ``clk`` low, then raise ``scan_mode`` and ``scan_en`` with both clocks stopped low.
 #. Shift with ``scan_clk`` at up to 400 MHz (2.5 ns). A chain of L flops loads in 4L edges, since each group shifts on every fourth edge, and the longest chain has 1,199 flops (1,352 in the four-lane derivative).
-#. Stop ``scan_clk`` and lower ``scan_en``, which also clears the phase counter.
+#. Stop ``scan_clk`` low and lower ``scan_en``, which also clears the phase counter.
 #. Capture with the functional clock: pulse ``clk`` at speed (667 ps) for the launch and capture edges, then stop it.
-#. Raise ``scan_en`` with both clocks stopped and shift the response out while the next pattern shifts in.
+#. Raise ``scan_en`` with both clocks stopped low and shift the response out while the next pattern shifts in.
 
-After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped and reset the block through ``rst_n`` before functional traffic.
+After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped low and reset the block through ``rst_n`` before functional traffic.
 
 Release 2.1 places the spare cells before the registers, so its chains keep their numbers, groups, phases, pins and lengths but not their members, order or inversions, and test patterns must be generated again from its chain file. The hand-off read-back compares the chain file with a digest of release 2.0's (``runs/chains/kochab_gmd_2.0.tsv``, written by ``make chain-reference`` from the layout with routed DEF sha256 00bad772a4d5) and reports, for each chain, its length and whether its members, its order and its flops' inversions changed, and for each group its register count and whether its members changed. The digest holds a hash of each chain's sorted members, of its order and of its flops with their inversions, because those decide whether a pattern still applies, and the whole release 2.0 chain file would add about 1 MB a block to the repository. The same script, given a full chain file as the reference, also counts the flops gained, lost and moved and the inversions changed in each chain.
 

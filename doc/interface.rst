@@ -73,7 +73,7 @@ Bits        Field              Meaning
 [59:57]     ``gm_ref``         reference frame of window 0, returned in parameters
 ==========  =================  ================================================
 
-CONFIG sets the current model to the identity. It takes effect after every block ahead of it has left the fetch and after any running fit has finished.
+CONFIG sets the current model to the identity. It takes effect after every block ahead of it has left the fetch and after any running fit has finished. After a reset, a CONFIG must come before any VECTORS, FIT or SOURCE.
 
 WINDOW
 ~~~~~~
@@ -131,7 +131,7 @@ Bits        Field        Meaning
 [41:26]     ``mv2y``
 ==========  ===========  ==========================================================
 
-Payload beat k carries rows 2k (bits [63:0]) and 2k + 1 (bits [127:64]) of the source block, pixel n of a row in bits [8n+7:8n] of its half. The fourth payload beat must carry ``ing_last``. A SOURCE packet whose ``ing_last`` comes early, or that is cut by a header beat, is dropped without a record. One whose fourth payload beat lacks ``ing_last`` is dropped, and its later beats are discarded up to the next header beat.
+Payload beat k carries rows 2k (bits [63:0]) and 2k + 1 (bits [127:64]) of the source block, pixel n of a row in bits [8n+7:8n] of its half. The fourth payload beat must carry ``ing_last``. A block may lie outside the frame, and its footprints are clamped to the frame like any other. A SOURCE packet whose ``ing_last`` comes early, or that is cut by a header beat, is dropped without a record. One whose fourth payload beat lacks ``ing_last`` is dropped, and its later beats are discarded up to the next header beat.
 
 The fourth payload beat is accepted only when the lanes start the block in the next cycle and the egress queue has room for its record and for every record still in flight. ``ing_ready`` stays low for that beat until both hold. The acceptance of the fourth payload beat starts the block's latency count.
 
@@ -172,8 +172,8 @@ Beat   Bits        Field               Meaning
 =====  ==========  ==================  =========================================================
 0      [63:60]     type                2
 0      [59:58]     ``model``           0 identity, 2 ROTZOOM, 3 AFFINE
-0      [57]        ``affine_valid``    the AFFINE model was solved and passed the shear check
-0      [56]        ``rotzoom_valid``   the ROTZOOM model was solved and passed the shear check
+0      [57]        ``affine_valid``    the AFFINE model is valid (specification, Model choice)
+0      [56]        ``rotzoom_valid``   the ROTZOOM model is valid
 0      [55:43]     ``affine_count``    vectors in the last AFFINE pass
 0      [42:30]     ``rotzoom_count``   vectors in the last ROTZOOM pass
 0      [29:14]     ``discarded``       ingress beats discarded since reset, saturating at 65535 (see Errors)
@@ -186,7 +186,7 @@ Beat   Bits        Field               Meaning
 3      [31:0]      ``mat5``
 =====  ==========  ==================  =========================================================
 
-Unnamed bits are zero. The count fields saturate at 8191.
+Unnamed bits are zero. The count fields saturate at 8191. A model is valid only when its pass 2 model was solved, its pass 3 model was solved from the vectors within ``threshold3`` of the pass 2 model, and that model passes the AV1 shear check. When its pass 2 model was not solved, pass 3 takes every valid vector, so its count is the number of valid vectors and its valid bit is low.
 
 Ordering
 --------
@@ -197,13 +197,15 @@ Packets take effect in stream order, with these consequences:
 - A block is flagged against the declared regions set by WINDOW packets ahead of it.
 - A block uses the frame size of the CONFIG ahead of it, and the model of the last FIT ahead of it in the same frame, or the identity if there is none.
 - A fit reads the vectors written by VECTORS packets ahead of its FIT. Two writes to one vector in one packet or in two packets leave the later one.
-- A parameter packet and a record that are ready in the same cycle leave in the order of their commands in the stream. The beats of one egress packet are never interleaved with another packet.
-- Records and parameter packets wait in separate storage. The record queue holds four records, and the fourth payload beat of a SOURCE packet reserves an entry in it. A finished fit's parameter packet waits in a four-beat buffer of its own and takes no record entry, so a parameter packet sent while ``egr_ready`` is low can never take the place promised to a block in flight.
+- A parameter packet and the records of SOURCE packets ahead of its FIT leave in either order, and every record of a SOURCE behind the FIT leaves after the packet. The beats of one egress packet are never interleaved with another packet.
+- Records and parameter packets wait in separate storage. The record queue holds four records, and the fourth payload beat of a SOURCE packet reserves an entry in it. A finished fit's parameter packet waits in a four-beat buffer of its own and takes no record entry, so a parameter packet sent while ``egr_ready`` is low can never take the place promised to a block in flight. While ``egr_ready`` is low, up to six records can wait: four in the queue, one in the port register and one in the register behind it. A parameter packet in those two registers leaves room for four.
 
 Throughput and latency
 ----------------------
 
 With the two lanes of this build a block is started every 192 cycles in sustained traffic, unless an ordering rule holds it. The record of a block is valid at the egress port at most 216 cycles after the acceptance of its fourth payload beat, when the egress queue is empty and ``egr_ready`` is high. The interval and the bound follow the lane count as the specification states (96 and 120 cycles at four lanes).
+
+A fit of n vectors, where n = min(``cols`` x ``rows``, 8192), sends the first beat of its parameter packet at most 3n + 19,947 cycles after the acceptance of its FIT header, when nothing else is queued and ``egr_ready`` is high. A fit without valid vectors takes exactly 3n + 93 cycles.
 
 Errors
 ------
@@ -218,7 +220,7 @@ The parser takes a header only from a beat with ``ing_first`` high, so payload b
 
 After a dropped packet, and wherever a header is expected, beats without ``ing_first`` are accepted, dropped and counted until the next beat with ``ing_first``. A header beat that arrives inside a packet, before its ``ing_last``, ends that packet and is taken as the next header. A VECTORS or FILL packet ended so keeps the beats that it has written, and a SOURCE packet ended so is dropped with its header and payload beats counted. A header-only packet (CONFIG, WINDOW, FIT) whose header lacks ``ing_last`` is executed, and only its further beats are counted. A WINDOW for window 3 is ignored and not counted.
 
-A parameter packet reports the count at the end of its fit. That count holds every beat discarded ahead of the FIT, and also those discarded behind it up to the first packet that waits for the fit (VECTORS, CONFIG, FIT or SOURCE), because the parser reaches them while the fit runs.
+A parameter packet reports the count at the end of its fit, which holds every beat discarded ahead of the FIT and those behind it that the parser discarded before the fit ended.
 
 After reset the parser expects a header. A reset between packets therefore loses nothing, and the first packet after it is executed. After a reset in mid-packet the rest of that packet is dropped and counted up to the next header beat, so the reset costs that packet only.
 

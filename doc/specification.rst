@@ -225,12 +225,12 @@ which is the translation precision of GM_TRANS_PREC_BITS of 6 and GM_ABS_TRANS_B
 Shear check
 ~~~~~~~~~~~
 
-A solved model is valid when it passes the setup shear process of the AV1 Bitstream and Decoding Process Specification (section 7.11.3.6, Setup shear process) with warpValid set. That process also gives alpha, beta, gamma and delta, each reduced to a multiple of 64, which the block setup uses for the chosen model. Its divisor table has 257 entries, Div_Lut[i] is the nearest integer to 2^22 / (256 + i), which reproduces the table of the AV1 Bitstream and Decoding Process Specification (section 7.11.3.7, Resolve divisor process).
+A solved model passes the shear check when the setup shear process of the AV1 Bitstream and Decoding Process Specification (section 7.11.3.6, Setup shear process) sets warpValid. That process also gives alpha, beta, gamma and delta, each reduced to a multiple of 64, which the block setup uses for the chosen model. Its divisor table has 257 entries, Div_Lut[i] is the nearest integer to 2^22 / (256 + i), which reproduces the table of the AV1 Bitstream and Decoding Process Specification (section 7.11.3.7, Resolve divisor process).
 
 Model choice
 ~~~~~~~~~~~~
 
-After pass 3, with N_A and N_R the counts of the last AFFINE and ROTZOOM passes, the ROTZOOM model is chosen when it is valid and either the AFFINE model is not valid or 16 N_R ≥ 15 N_A. Otherwise the AFFINE model is chosen when it is valid. Otherwise the identity (0, 0, 65536, 0, 0, 65536, all shear terms zero) is chosen. The choice becomes the current model and leaves in the parameter packet.
+After pass 3 a model is valid when its model from pass 2 was solved, so that the residual gate chose its pass 3 set, and its model from pass 3 was solved and passes the shear check. A set that took every valid vector because its model from pass 2 was not solved therefore gives no valid model, whatever its count. With N_A and N_R the counts of the last AFFINE and ROTZOOM passes, the ROTZOOM model is chosen when it is valid and either the AFFINE model is not valid or 16 N_R ≥ 15 N_A. Otherwise the AFFINE model is chosen when it is valid. Otherwise the identity (0, 0, 65536, 0, 0, 65536, all shear terms zero) is chosen. The choice becomes the current model and leaves in the parameter packet.
 
 Widths
 ~~~~~~
@@ -314,7 +314,7 @@ VECTORS beat k writes one 39-bit word ``{7'b0, mvy, mvx}`` into each of the four
 Clocks and reset
 ----------------
 
-Every register is clocked through ``clk`` or ``scan_clk`` at a root clock mux (select ``scan_mode`` and ``scan_en``), then one of four group gates, then the functional clock gates. Group gate g is enabled outside shift and, in shift, when a two-bit phase counter on ``scan_clk`` equals g. The counter is cleared asynchronously while ``scan_en`` is low, because ``scan_clk`` may be stopped then and a synchronous clear would never act, so a counter that powers up at another value would shift the groups one or more edges late. Group g therefore shifts on ``scan_clk`` edges 4n + g, at 100 MHz, a quarter of a group period after group g - 1. The counter leaves the block as ``scan_phase``, the phase of the divided group clocks at the boundary, for the test controller. Its two flops sit behind the wrapper ``gmd_clear_flop`` and are not scanned. They and the spare flip-flops are the only registers with an asynchronous pin: Functional clock gates take ``scan_mode`` as their test enable, so they are open in shift and capture. ``scan_en`` is left free in the flow's constraints, so placement repair gives it a buffer tree for slew and hold repair lengthens its branches. On the layout of sign-off 6 it reaches the scan flops' SE pins through 1,169 buffers and inverters in up to 27 levels.
+Every register is clocked through ``clk`` or ``scan_clk`` at a root clock mux (select ``scan_mode`` and ``scan_en``), then one of four group gates, then the functional clock gates. Group gate g is enabled outside shift and, in shift, when a two-bit phase counter on ``scan_clk`` equals g. The counter is cleared asynchronously while ``scan_en`` is low, because ``scan_clk`` may be stopped then and a synchronous clear would never act, so a counter that powers up at another value would shift the groups one or more edges late. Group g therefore shifts on ``scan_clk`` edges 4n + g, at 100 MHz, a quarter of a group period after group g - 1. Scan stitching clocks each register by the group of its placement band, four bands of equal register count from west to east, except the registers at the stream ports. Those that take ``ing_*`` or drive ``ing_ready`` stay in group 0 and those at ``egr_*`` in group 3, the groups of their units in the RTL, because the shift constraints time each port against that group. The counter leaves the block as ``scan_phase``, the phase of the divided group clocks at the boundary, for the test controller. Its two flops sit behind the wrapper ``gmd_clear_flop`` and are not scanned. They and the spare flip-flops are the only registers with an asynchronous pin: Functional clock gates take ``scan_mode`` as their test enable, so they are open in shift and capture. ``scan_en`` is left free in the flow's constraints, so placement repair gives it a buffer tree for slew and hold repair lengthens its branches. On the layout of sign-off 6 it reaches the scan flops' SE pins through 1,169 buffers and inverters in up to 27 levels.
 
 .. list-table::
    :header-rows: 1
