@@ -8,8 +8,6 @@ PNR_CMD = laypnr
 PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
 PNR = $(PNR_CMD) $(PNR_FLAGS)
 PNR_SINGLE = $(PNR_CMD) -no_init -no_splash -exit -threads 1
-# routed repair that prices 1% of the period at 20% of area, for a layout with room left
-PNR_NEAR_MISS_ENV = PNR_AREA_PER_PERIOD=20
 
 # simulation
 SIM_CMD = poppy
