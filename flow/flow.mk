@@ -69,14 +69,13 @@ $(FLOW_DIR)/route/$(TOP).odb: $(FLOW_DIR)/route.sha256
 	$(call run_scripts,route)
 
 # routed repair
-ECO_ENV ?=
 $(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(FLOW_DIR)/route/$(TOP).odb $(FLOW_SDC) $(wildcard tb/pending) flow/settings.tcl $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl
-$(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(OPENROAD) $(ECO_ENV)
+$(FLOW_DIR)/eco.sha256: STAMP_WORDS = $(PNR) $(PLATFORM_DIR) $(OPENROAD)
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
 	$(STAMP)
 
 $(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sha256
-	$(call run_scripts,eco,$(ECO_ENV))
+	$(call run_scripts,eco)
 
 # hold recovery
 # the trace of every hold buffer in each mode at each corner on the routed repair, the removal of

@@ -3,11 +3,6 @@ DESIGN_JSON = designs/kochab_gmd_x4.json
 BUILD = build/x4
 FLOW_SETTINGS = flow/kochab_gmd_x4.tcl
 
-# The routed repair stopped at +6.8 ps on one divider carry path, 4.3 ps short of the next
-# endpoint, because its default price of area left that path's last upsizing unpaid. The
-# derivative's core has room, so its repair takes the higher price.
-ECO_ENV = $(PNR_NEAR_MISS_ENV)
-
 # the whole sign-off run of about 118,000 placed cells on fewer cores, to stay within memory
 SIGNOFF_CORES = 6
 
