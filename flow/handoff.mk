@@ -288,3 +288,18 @@ check-library-damaged:
 	  fi; \
 	done; \
 	exit $$status
+
+# shift timing at the scan ports for the test controller, one corner a session
+SCAN_TIMES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_times_$(corner).txt)
+
+$(SCAN_TIMES): $(HANDOFF_DIR)/scan_times_%.txt: $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_FROM)/$(TOP)_%.spef constraints/$(TOP)_shift.sdc \
+  $(SEQ_COPIES) scripts/scan_port_times.tcl flow/handoff_references.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) THREADS=1 SEQ_LIB_DIR=$(HANDOFF_LIBS) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_REFERENCES=$(HANDOFF_DIR)/scan_times_$*.references \
+	  SCAN_TIMES=$@ $(OPENROAD) -exit -no_splash -threads 1 scripts/scan_port_times.tcl > $(HANDOFF_LOGS)/scan_times_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/scan_times_$*.log; rm -f $@; exit 1; }
+
+.PHONY: scan-port-times
+scan-port-times: $(SCAN_TIMES)
+	cat $^
