@@ -114,7 +114,7 @@ Items X1 to X6 come from a reading of the four-lane derivative's plan against th
      - Three RTL assertions (``gmd_decide``, ``gmd_warp_lane``, ``gmd_small_fifo``) fired on the first clock edges of a two-state run from a random start, before the synchronized reset reached the units.
      - minor
      - Changed. Each unit with assertions keeps a check flag that its local reset sets and a clock edge with ``scan_mode`` high clears, and its assertions check only while the flag is set and the local reset is low. They are therefore off from power-up, and from the first edge of a shift or capture session, until the reset has reached the unit, and they check in all functional traffic after it.
-     - ``make xcheck`` and ``make bench-sim`` (four-state runs from X, no assertion); ``make fifo-check`` (quiet from X with reset at the first edge, and the queue's assertion firing on a pop of the empty queue after reset); a two-state random start of the reset bench fired them at 334 ps and 1,002 ps in one of three seeds
+     - bench run ``session`` (six shift and capture sessions in mid-traffic, each followed by the reset and a fully checked episode, on both blocks; on the RTL of release 2.1 it fails on the lanes' row check); ``make xcheck`` and ``make bench-sim`` (four-state runs from X, no assertion); ``make fifo-check`` (quiet from X with reset at the first edge, and the queue's assertion firing on a pop of the empty queue after reset)
    * - R20
      - A mutant that inverts ``scan_clk`` at the root mux survived, because the shift run never looked at when the group clocks rise.
      - minor

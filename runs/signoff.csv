@@ -9,21 +9,21 @@ kochab_gmd,bench_workload_window_cycles,61248
 kochab_gmd,bench_workload_window_end_ns,56436.9
 kochab_gmd,bench_workload_window_start_ns,15584.5
 kochab_gmd,bench_worst_latency_cycles,213
-kochab_gmd,cell_area_um2,15758.2
+kochab_gmd,cell_area_um2,15887.2
 kochab_gmd,core_area_um2,71034.3
 kochab_gmd,die_area_um2,72672
 kochab_gmd,excepted_endpoints,110
 kochab_gmd,exceptions,20
-kochab_gmd,hold_slack_ns,0.005975
+kochab_gmd,hold_slack_ns,0.00594
 kochab_gmd,lane_cycles_per_block,384
 kochab_gmd,latency_beyond_interval,21
 kochab_gmd,max_delays_ns,0.667
 kochab_gmd,period_ns,0.667
-kochab_gmd,power_mw,84.6594
-kochab_gmd,setup_slack_ns,0.015242
-kochab_gmd,synth_cells,86848
-kochab_gmd,timed_endpoints,120976
-kochab_gmd,wire_length_um,974116
+kochab_gmd,power_mw,87.611
+kochab_gmd,setup_slack_ns,0.01499
+kochab_gmd,synth_cells,87446
+kochab_gmd,timed_endpoints,120979
+kochab_gmd,wire_length_um,958449
 kochab_gmd_x4,bench_interval_cycles,96
 kochab_gmd_x4,bench_lanes,4
 kochab_gmd_x4,bench_shift_window_edges,5416
