@@ -34,18 +34,18 @@ kochab_gmd_x4,bench_workload_window_cycles,30624
 kochab_gmd_x4,bench_workload_window_end_ns,36010.7
 kochab_gmd_x4,bench_workload_window_start_ns,15584.5
 kochab_gmd_x4,bench_worst_latency_cycles,117
-kochab_gmd_x4,cell_area_um2,18176.8
+kochab_gmd_x4,cell_area_um2,18254.4
 kochab_gmd_x4,core_area_um2,74328.3
 kochab_gmd_x4,die_area_um2,76003.2
 kochab_gmd_x4,excepted_endpoints,114
 kochab_gmd_x4,exceptions,20
-kochab_gmd_x4,hold_slack_ns,0.00564
+kochab_gmd_x4,hold_slack_ns,0.005532
 kochab_gmd_x4,lane_cycles_per_block,384
 kochab_gmd_x4,latency_beyond_interval,21
 kochab_gmd_x4,max_delays_ns,0.667
 kochab_gmd_x4,period_ns,0.667
-kochab_gmd_x4,power_mw,99.246
-kochab_gmd_x4,setup_slack_ns,0.017932
-kochab_gmd_x4,synth_cells,101787
-kochab_gmd_x4,timed_endpoints,135496
-kochab_gmd_x4,wire_length_um,1.04523e+06
+kochab_gmd_x4,power_mw,100.444
+kochab_gmd_x4,setup_slack_ns,0.011471
+kochab_gmd_x4,synth_cells,101397
+kochab_gmd_x4,timed_endpoints,135493
+kochab_gmd_x4,wire_length_um,1.07026e+06
