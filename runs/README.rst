@@ -366,3 +366,43 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,758 (released), 18,177 (derivative)
      - ``release_2_1.rst``
+   * - repair of three faults, both blocks laid out again, first routed repair
+     - 3d2bc0d
+     - routed, hold stage
+     - +13.7 (released, hold stage), +6.8 (derivative, routed repair)
+     - 0.00
+     - +5.9 (released), +6.9 (derivative)
+     - 0
+     - 0
+     - -
+     - ``release_2_2.rst``
+   * - derivative, routed repair with a higher price of area
+     - fb40820
+     - routed repair
+     - +6.8
+     - -
+     - +6.9
+     - 0
+     - 0
+     - -
+     - ``release_2_2.rst``
+   * - derivative, endpoint moved to its launching register's leaf
+     - 22defc7
+     - routed, hold stage
+     - +8.4 (routed repair), +11.4 (hold stage)
+     - 0.00
+     - +5.6
+     - 0
+     - 0
+     - -
+     - ``release_2_2.rst``
+   * - release 2.2, record of the layout figures of both blocks
+     - a3e3f6b (released), 059a512 (derivative)
+     - sign-off with ``--only`` and ``--record``
+     - +15.0 (released), +11.5 (derivative)
+     - 0.00
+     - +5.9 (released), +5.5 (derivative)
+     - 0
+     - 0
+     - 15,887 (released), 18,254 (derivative)
+     - ``release_2_2.rst``
