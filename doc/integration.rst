@@ -152,7 +152,36 @@ The drops are judged at 1.25 times each workload's power against the 3% limit. E
 Test
 ----
 
-The block holds 16 chains in four groups of four. Chain c (``scan_in[c]`` to ``scan_out[c]``) belongs to group c / 4 and shifts on ``scan_clk`` edges 4n + c / 4, so the four groups switch a quarter of the 10 ns group period apart. The block counts these edges itself and shows the count on ``scan_phase``, which gives the group that the next rising edge of ``scan_clk`` shifts. The counter is cleared asynchronously while ``scan_en`` is low, so the first edge after ``scan_en`` rises always shifts group 0, whatever the state at power-up and whether or not ``scan_clk`` ran before. The test controller must change ``scan_in[c]`` only after the edge that shifts group c / 4 and before its next one. Every scan flop has only an inverting output, so a chain's output is the complement of what was shifted in an odd number of flops earlier. The registers at the ingress ports are scanned in group 0 and those at the egress ports in group 3, so in shift ``ing_ready`` changes only on group 0's edges and the egress outputs only on group 3's. The chain file gives, for each chain, its group, its shift phase (the value of ``scan_phase`` at the edge that shifts it), its length and its flops from ``scan_in`` to ``scan_out``, with the inversion of each. The reset synchronizer and the shift phase counter are not scanned.
+The block holds 16 chains in four groups of four. Chain c (``scan_in[c]`` to ``scan_out[c]``) belongs to group c / 4 and shifts on ``scan_clk`` edges 4n + c / 4, so the four groups switch a quarter of the 10 ns group period apart. The block counts these edges itself and shows the count on ``scan_phase``, which gives the group that the next rising edge of ``scan_clk`` shifts. The counter is cleared asynchronously while ``scan_en`` is low, so the first edge after ``scan_en`` rises always shifts group 0, whatever the state at power-up and whether or not ``scan_clk`` ran before. The test controller must change ``scan_in[c]`` only after the edge that shifts group c / 4 and before its next one. Each group's clock reaches its registers some time after that ``scan_clk`` edge at the pin, so ``scan_in[c]`` must be held at least that long, and ``scan_out[c]`` changes after it. The shift constraints count the 1.0 ns port budgets from the same arrival. The table gives it for each group, with the earliest and latest change of the group's ``scan_out``, all counted from the edge at the pin (``make scan-port-times`` on the released block's release layout, and its script with the same settings on the derivative's). Every scan flop has only an inverting output, so a chain's output is the complement of what was shifted in an odd number of flops earlier. The registers at the ingress ports are scanned in group 0 and those at the egress ports in group 3, so in shift ``ing_ready`` changes only on group 0's edges and the egress outputs only on group 3's. The chain file gives, for each chain, its group, its shift phase (the value of ``scan_phase`` at the edge that shifts it), its length and its flops from ``scan_in`` to ``scan_out``, with the inversion of each. The reset synchronizer and the shift phase counter are not scanned.
+
+.. list-table:: Group clock arrival and ``scan_out`` changes after the ``scan_clk`` edge (ps, SS / FF)
+   :header-rows: 1
+
+   * - Group
+     - ``kochab_gmd`` arrival
+     - ``kochab_gmd`` ``scan_out``
+     - ``kochab_gmd_x4`` arrival
+     - ``kochab_gmd_x4`` ``scan_out``
+   * - 0
+     - 503.3 / 309.9
+     - 720.4 to 959.1 / 413.0 to 533.6
+     - 489.0 / 305.6
+     - 733.3 to 917.0 / 427.8 to 534.7
+   * - 1
+     - 504.7 / 307.9
+     - 634.4 to 867.8 / 377.0 to 485.1
+     - 499.6 / 305.0
+     - 697.3 to 879.1 / 406.7 to 479.8
+   * - 2
+     - 500.7 / 308.7
+     - 633.1 to 849.8 / 360.0 to 465.9
+     - 490.8 / 300.2
+     - 635.1 to 784.7 / 366.3 to 434.9
+   * - 3
+     - 496.7 / 303.3
+     - 588.1 to 729.2 / 335.8 to 412.7
+     - 487.3 / 302.0
+     - 565.5 to 718.7 / 338.3 to 410.6
 
 The chain file (``kochab_gmd.chains``) is text, one record a line, with ``#`` starting a comment. A ``chain`` line gives the chain number, its group, its shift phase, its ``scan_in`` and ``scan_out`` pins, its length in flops and whether the chain inverts from end to end (1) or not (0). A ``cell`` line gives the chain number, the flop's position counted from ``scan_in``, its instance name and whether the data at its output is inverted against ``scan_in`` (1) or not (0).
 
