@@ -195,7 +195,7 @@ In shift, ``scan_mode`` and ``scan_en`` are high and every SRAM enable is held l
 
 After the session, lower ``scan_en`` and ``scan_mode`` with both clocks stopped low and reset the block through ``rst_n`` before functional traffic.
 
-Release 2.1 places the spare cells before the registers, so its chains keep their numbers, groups, phases, pins and lengths but not their members, order or inversions, and test patterns must be generated again from its chain file. The hand-off read-back compares the chain file with a digest of release 2.0's (``runs/chains/kochab_gmd_2.0.tsv``, written by ``make chain-reference`` from the layout with routed DEF sha256 00bad772a4d5) and reports, for each chain, its length and whether its members, its order and its flops' inversions changed, and for each group its register count and whether its members changed. The digest holds a hash of each chain's sorted members, of its order and of its flops with their inversions, because those decide whether a pattern still applies, and the whole release 2.0 chain file would add about 1 MB a block to the repository. The same script, given a full chain file as the reference, also counts the flops gained, lost and moved and the inversions changed in each chain.
+Release 2.2 lays both blocks out again from netlists that the mends changed, so the pins keep their edges and layers but move along the edges (``doc/pins.rst``, ``doc/pins_x4.rst``), and the chains keep their numbers, groups, phases, pins and lengths but not their members, order or inversions. Test patterns must be generated again from its chain files. The hand-off read-back compares the chain file with a digest of release 2.0's (``runs/chains/kochab_gmd_2.0.tsv``, written by ``make chain-reference`` from the layout with routed DEF sha256 00bad772a4d5) and reports, for each chain, its length and whether its members, its order and its flops' inversions changed, and for each group its register count and whether its members changed. The digest holds a hash of each chain's sorted members, of its order and of its flops with their inversions, because those decide whether a pattern still applies, and the whole release 2.0 chain file would add about 1 MB a block to the repository. The same script, given a full chain file as the reference, also counts the flops gained, lost and moved and the inversions changed in each chain.
 
 Spare cells
 -----------
@@ -337,7 +337,7 @@ One library for both blocks
 
 ``make check-library`` reads the hand-off folders of both blocks (``build/handoff`` and ``build/x4/handoff``, built by ``make handoff`` and ``make x4-handoff``) as one chip library holds them. It reads each GDS file in KLayout and compares every cell name that both define by its shapes on every layer and its instances. It then reads both abstracts and all four timing models in one OpenROAD session and fails on a macro, timing library or timing cell name that both blocks define. Each GDS file is read into a layout of its own, because KLayout, reading a second file into a layout, adds to a cell of the same name or renames it, which would hide the clash.
 
-On the views of both release layouts, 330 cell names are found, of which 251 (the kit's cells and the SRAM outlines) are defined by both blocks and equal, and the macros, timing libraries and timing cells are all distinct. ``make check-library-damaged`` shows the check failing on a copy of the derivative's views under the old name (GDS and timing models as the final stage writes them, and the abstract's macro named ``kochab_gmd``), where both parts fail, and on the derivative's GDS with its via cells left unprefixed, where the GDS part fails on ``VIA_VIA56_2_2_66_58``. ``make ci`` runs ``make x4-check-handoff`` beside ``make check-handoff`` and then ``make check-library``.
+On the views of both release 2.2 layouts, 340 cell names are found, of which 275 (the kit's cells and the SRAM outlines) are defined by both blocks and equal, and the macros, timing libraries and timing cells are all distinct. ``make check-library-damaged`` shows the check failing on a copy of the derivative's views under the old name (GDS and timing models as the final stage writes them, and the abstract's macro named ``kochab_gmd``), where both parts fail, and on the derivative's GDS with its via cells left unprefixed, where the GDS part fails on ``VIA_VIA56_2_2_66_58``. ``make ci`` runs ``make x4-check-handoff`` beside ``make check-handoff`` and then ``make check-library``.
 
 Known limits
 ------------
