@@ -420,7 +420,7 @@ The rates are those of ``make sram-rates`` on the sign-off 8 bench. Every bank i
 Clock tree
 ----------
 
-``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the layout of commit be962d5 the mean latency from the ``clk`` pin to each group's registers is 447.8 to 452.9 ps at the slow corner and 281.9 to 288.7 ps at the fast corner, and the registers of one group spread by 9.4 to 20.5 ps at the slow corner and 7.2 to 17.8 ps at the fast one (``make check-clocks`` on that layout).
+``clk`` and ``scan_clk`` enter in the middle of the west edge and meet at the root mux, from which the four group gates and then the functional gates feed their registers. The tree is built with BUFx8 to BUFx16f cells of the LVT flavour and a skew bound of 30 ps, with its wires estimated on M5. The tree builder routes its trunk, the 33 nets from the two clock pins through the root mux to the outputs of the group gates, under a non-default rule of double spacing on M1 to M7, and the leaf nets under the default rule. On the released block's layout of release 2.2 (commit a6f29d5) the mean latency from the ``clk`` pin to each group's registers is 443.1 to 449.5 ps at the slow corner and 272.7 to 278.6 ps at the fast corner, and the registers of one group spread by 6.5 to 16.2 ps at the slow corner and 6.4 to 15.9 ps at the fast one (``make check-clocks`` in its release run).
 
 The SRAMs take their clock from a distribution of their own, described under Macro clock below. After the port registers are placed on it, the tree is evened out (``clock_tree_evening``), which the derivative needed on its first routed pass (Four-lane derivative).
 
@@ -440,34 +440,34 @@ The derivative's plan of release 2.0 put every bank 51.6 to 55 ps ahead of its r
 - The window runs from the late edge, scaled to SS by the macro's own clock path ratio of SS to FF delay (1.53 to 1.56), to the early edge without hold buffers, or it is empty.
 - The arrival kept is the present one, with the count of hold buffers on the macro's inputs and the hold slack that they leave at FF, or "inside" where it lies in the window without them.
 
-A macro's own window, where it is open, cannot be reached by its own leaf, because one root serves every macro of a group and its tap is already the group gate. Every macro therefore keeps its present arrival, the banks within 15.0 ps of each other at SS and 15.7 ps at FF in the released block and within 16.0 and 16.1 ps in the derivative. The strips lie inside their windows with no hold buffers. The banks' input hold is met by hold buffers, 1,095 of them in the released block and 773 in the derivative, which is a known cost. A register beside each bank, an RTL change that release 2.1 does not make, would shorten the write paths enough to clock the banks early and remove them.
+A macro's own window, where it is open, cannot be reached by its own leaf, because one root serves every macro of a group and its tap is already the group gate. Every macro therefore keeps its present arrival, the banks within 15.0 ps of each other at SS and 15.1 ps at FF in the released block and within 16.2 and 16.0 ps in the derivative. The strips keep their arrivals too. Three of the released block's four lie inside their windows without hold buffers and the fourth has 13, while the derivative's strips carry 65 hold buffers on their inputs. The banks' input hold is met by hold buffers, 879 of them in the released block and 1,001 in the derivative, which is a known cost. A register beside each bank, an RTL change that release 2.2 does not make, would shorten the write paths enough to clock the banks early and remove them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, layouts of commit be962d5
+   * - Figure, layouts of release 2.2
      - Released block
      - Derivative
    * - banks' clock arrival, SS and FF
-     - 444.1 to 459.1 ps, 286.3 to 302.0 ps
-     - 395.4 to 411.4 ps, 251.7 to 267.8 ps
+     - 435.5 to 450.5 ps, 274.8 to 289.9 ps
+     - 418.6 to 434.8 ps, 266.5 to 282.5 ps
    * - banks ahead of the register mean, SS and FF
-     - -6.2 to +8.9 ps, -17.5 to -1.8 ps
-     - +7.1 to +23.2 ps, -9.5 to +6.7 ps
+     - -1.0 to +14.0 ps, -13.5 to +1.6 ps
+     - +3.5 to +19.8 ps, -11.8 to +4.2 ps
    * - banks' common window at FF, ahead of the register mean
-     - empty by 11.1 ps
-     - +48.2 to +67.4 ps
+     - +40.7 to +44.1 ps
+     - empty by 5.7 ps
    * - banks with an empty window of their own
-     - one (window 2, bank 6)
+     - none
      - none
    * - strips ahead of the register mean, SS and FF
-     - +82.2 to +84.7 ps, +47.1 to +49.5 ps
-     - +85.9 to +87.8 ps, +46.6 to +48.5 ps
+     - +44.3 to +47.1 ps, +18.0 to +20.7 ps
+     - +29.0 to +30.8 ps, +8.9 to +10.7 ps
    * - hold buffers on the banks' inputs
-     - 1,095
-     - 773
+     - 879
+     - 1,001
 
-Each macro's figures follow, from ``make trace-clocks`` and ``make x4-trace-clocks`` on the layouts of commit be962d5, whose parasitics the flow extracts as sign-off does.
+Each macro's figures follow, from ``make trace-clocks`` and ``make x4-trace-clocks`` in the release runs of release 2.2 (commits a6f29d5 and b55ab88), whose parasitics the flow extracts as sign-off does.
 
 .. include:: macro_windows.rst
 
@@ -534,7 +534,7 @@ Both blocks carry islands of spare cells, so that a late functional fix can be m
      - 1, 1
      - the island's ties
 
-An island holds 35 cells of the regular threshold flavour, and each block 1,120, which is 1.11% of the released block's 100,801 placed cells and 0.97% of the derivative's 115,050. The largest distance from a placed cell to its nearest island is 27.9 um in the released block and 30.8 um in the derivative (``make spare-cells`` on the layouts of commit be962d5). Instances are named ``spare_<island>_<kind>_<n>``, with the island named by its grid row and column (``r2c5``).
+An island holds 35 cells of the regular threshold flavour, and each block 1,120, which is 1.10% of the released block's 101,385 placed cells and 0.97% of the derivative's 115,596. The largest distance from a placed cell to its nearest island is 27.7 um in the released block and 30.8 um in the derivative (``make spare-cells`` in the release runs of release 2.2). Instances are named ``spare_<island>_<kind>_<n>``, with the island named by its grid row and column (``r2c5``).
 
 Every input is tied to the island's tie-low cell, the flip-flops' set and reset to its tie-high cell, and the outputs are left open. The flip-flops stay outside the chains. A flip-flop whose clock pin is tied would be an unclocked register to the timer, so each spare flip-flop's clock pin joins the group clock of the band in which it stands when the chains are stitched, and the tree builder then puts it on a leaf of that group's tree (24, 12, 12 and 16 in groups 0 to 3 in the released block). The spares are placed fixed before global placement, the gates, ties and tie nets are marked so that the resizer leaves them alone, and every stage of the flow checks them against the plan that ``flow/spare_cells.tcl`` writes (``build/flow/spare/spare_cells.tsv``). A stage stops if a spare is lost or moved or has a pin connected other than as planned.
 
