@@ -406,3 +406,13 @@ Every layout run that decided something, in order. Timing is the flow's own (est
      - 0
      - 15,887 (released), 18,254 (derivative)
      - ``release_2_2.rst``
+   * - release 2.2, both blocks, from clean clones with the locked files beside them
+     - a6f29d5 (released), b55ab88 (derivative)
+     - whole sign-off with ``--release``, SIGNOFF PASS for each
+     - +15.0 (released), +11.5 (derivative)
+     - 0.00
+     - +5.9 (released), +5.5 (derivative)
+     - 0
+     - 0
+     - 15,887 (released), 18,254 (derivative)
+     - ``release_2_2.rst``
